@@ -1,0 +1,146 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Every finding below came with a failing case that
+was worked through the plan, and the plan was changed for each one. The
+specification describes the design after these changes. The last column names
+the testbench run or flow run that covers the finding. Those runs are
+planned, and their results are kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A diagonal scratch through pixels (30,62), (31,63), (32,64), (33,65)
+       crosses the NW|NE seam. NE's entry for a block row arrives before NW's,
+       so a seam unit that stored only the side arriving first never tested
+       NE row 16 against NW row 15, and the defect came out as two records.
+     - serious
+     - The seam unit stores both sides of every seam and tests each arriving
+       entry against the other side's entries r-1, r and r+1.
+     - top ``seams``: diagonal scratches across NW|NE and SW|SE, both
+       directions and both row parities, against the model
+   * - R2
+     - With foreground pixels (1,2), (1,4), (3,1), (2,2) and (2,3), block
+       (1,1) joins label 1 above, label 2 above-right (the column between is
+       empty) and label 3 on the left. One merge pair per block left one of
+       the labels unmerged.
+     - serious
+     - A block sends (min, mid) and (min, max), both larger labels are
+       rewritten in the line buffer, and the queue takes two pushes a block.
+     - partition ``r2`` with this pattern, and ``random``, against the model
+   * - R3
+     - NW's next tile starts filling at cycle 2,560 while the current one is
+       labeled until 3,100. With one threshold latch, block rows 24 to 31 of
+       the current tile were labeled with the new thresholds.
+     - moderate
+     - Each pixel bank has its own threshold pair.
+     - top ``threshold``: a write between patches, with pixels between the
+       old and new values in the bottom rows of every tile
+   * - R4
+     - Word 511 of NW, NE and SW is patch beat 1,015, 1,023 and 2,039, but
+       ``pix_last`` comes only on beat 2,047, so three tiles reported a
+       framing error on every good patch.
+     - moderate
+     - ``rx_pix_in`` raises ``px_last`` on each tile's own 512th word.
+     - top ``basic`` and ``framing``, where good patches leave CNT_FRAMING at
+       0, and partition ``random``
+   * - R5
+     - A tile with first label 230 and 40 labels wraps to 14. A U-shaped defect
+       links 240 under 3, and a flatten walking upward from 230 reached 240
+       before 3 had its final index.
+     - moderate
+     - Flatten visits labels in numeric order, as two runs for a wrapped
+       range.
+     - partition ``wrap`` and top ``wrap``: defects merging across the wrap
+       in each tile, against the model
+   * - R6
+     - At about 100 labels a tile with ``rec_ready`` held low, NW freed patch
+       N's labels at their flush while the fold of patch N waited. Patch N+2
+       took label 2, whose entry in the same parent bank still linked it to
+       label 1, and two defects were merged.
+     - serious
+     - A label returns to the allocator only after the reducer has folded and
+       cleared it (``fl_release`` per tile). The engines serve patch N+2's
+       merges during patch N's reduction because the labels are then
+       disjoint, and a flush never waits for labeling, so nothing deadlocks.
+     - top ``backpressure``: dense patches with ``rec_ready`` low for 2,000
+       cycles, against the model
+   * - R7
+     - After two THRESH writes the request toggle was back at 0. A core reset
+       alone cleared the core's copy and toggle, which then matched, so the
+       write was never sent again and the core ran with the default. A
+       read-back pending across a core reset completed with zero data.
+     - serious
+     - Both halves of every crossing are reset by either reset, the core
+       fetches the whole configuration after ``rst_n`` ends, and APB accesses
+       to core resources end with PSLVERR during a core reset.
+     - top ``reset_core`` and ``reset_apb`` (each reset alone in
+       mid-traffic, after an even and an odd number of writes, and an access
+       in the first cycle after the reset ends), partition ``reset``
+   * - R8
+     - An early ``pix_last`` on beat 1,500 left the south tiles 274 words
+       short, and every later south tile was misaligned.
+     - serious
+     - ``rx_pix_in`` pads a short patch with background beats, discards beats
+       up to ``pix_last`` after a long or unterminated one, and the trailer
+       flags the patch.
+     - top ``framing``: a short and a long patch, each followed by three good
+       patches that must match the model
+   * - R9
+     - A read-back of NW bank 0 at cycle 304 of the first patch met a fill
+       write on the bank's single port.
+     - moderate
+     - A read-back is accepted only in a free cycle of that bank's port, and
+       the word follows exactly 3 cycles after acceptance.
+     - partition ``readback``: read-backs of the fill bank during a burst,
+       checking the words and the latency. Top ``apb`` through the
+       read-back window
+   * - R10
+     - Two combs a tile (64 labels, 62 merges) send a merge every two cycles
+       from NW and NE in lockstep, plus 64 seam merges. At 4 parent-bank
+       cycles a merge and a queue depth of 4, the north tile took 2,604
+       cycles, and about 2,810 when the south bars coincide.
+     - serious
+     - The engine keeps two merges in flight and a coherent cache of recent
+       roots, so that such a merge costs one read and one write. Merges are
+       budgeted at 2.5 bank cycles on average.
+     - partition ``comb``, top ``workload``, and ``make bench-depths``
+       (``workload`` and ``comb`` at ``UF_QUEUE_DEPTH`` 4, 8 and 16),
+       measuring the patch interval and ``pix_ready`` stalls
+   * - R11
+     - The whole feature update (about 480 scan flip-flops, 256 forwarding
+       multiplexers and the adders) needs about 44,000 um\ :sup:`2`, placed in
+       an 80 um channel of 62,760 um\ :sup:`2` that also takes the pins of
+       two macros (2 x 346).
+     - serious
+     - Only the register rows at the SRAM pins sit in the channels. The adders
+       and forwarding sit in the logic column.
+     - floorplan and global placement of ``tile_labeler``, reporting the cell
+       density inside each channel and the Metal2 and Metal3 overflow there
+   * - R12
+     - The estimate of 14,000 cells counted ABC's buffers. The units come to
+       about 2,000 flip-flops and 5,000 gates, so a partition may land at
+       8,000 to 9,000 placed cells, and ``UF_QUEUE_DEPTH`` moves that by only
+       about 400.
+     - moderate
+     - Trial synthesis counts cells per module, the depth is set from it, and
+       the planned size and outline are corrected if still off.
+     - trial synthesis of both levels with per-module cell counts at depths
+       4, 8 and 16
+   * - R13
+     - ``rec_ready`` cannot reach the output stage through one gate level,
+       because a fanout limit of 8 needs about two buffer levels to reach 65
+       enables. The path still fits, at about 1.9 of 3.2 ns.
+     - moderate
+     - No logic on ``rec_ready``, only a buffer tree to the enables of the
+       two-entry output stage.
+     - sign-off timing of the ``rec_ready`` path at the slow corner

@@ -1,0 +1,674 @@
+===============================
+Region extractor specification
+===============================
+
+The region extractor finds defects in die-to-die difference images. It takes
+128x128 patches of signed 8-bit pixels, marks the pixels that pass a bright or
+a dark threshold, finds the 8-connected regions they form, and sends one
+feature record per region (area, first moments, bounding box, intensity sum and
+peak). It is built for IHP SG13G2 at 100 MHz, and the chip carries two of them,
+one per half of the inspection sensor.
+
+The block has two levels. The partition ``tile_labeler`` labels one 64x64
+quarter of a patch (a tile) and is placed four times. The top
+``region_extractor`` splits each patch into tiles, joins labels across the
+tile borders in a union-find table, folds the tile features into per-defect
+records and sends them east. Everything runs on ``clk`` except the APB slave,
+which runs on ``pclk``. The ports, record formats and registers are given in
+the interface specification (``interface.rst``).
+
+.. list-table:: Main figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 100 MHz (10 ns)
+   * - APB clock ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+   * - sustained rate
+     - one patch every 2,560 cycles with at most 64 labels per tile
+   * - labels per tile
+     - 1 to 255, 8 bits
+   * - defect records per patch
+     - up to 64
+   * - placed cells (estimate)
+     - 14,000 per partition, 16,000 at the top, 72,000 in all
+   * - SRAM macros
+     - four per partition and four at the top, 20 in all
+
+Conventions
+===========
+
+A pixel is addressed as (row, column), and x is the column and y the row.
+Coordinates in a tile run from 0 to 63 and in a patch from 0 to 127. Cycles
+are ``clk`` cycles. A pixel is foreground when it is above ``thr_hi`` or below
+``thr_lo``, both compared as signed 8-bit values, and its magnitude is its
+absolute value (0 to 128, so -128 has magnitude 128). Background pixels add
+nothing to any feature.
+
+Patch format and tiles
+======================
+
+A patch is 2,048 beats of 64 bits in raster order, 16 beats per row. Beat *b*
+carries row *b*/16 and columns 8(*b* mod 16) to 8(*b* mod 16)+7, with the
+lowest column in the lowest byte. ``pix_last`` is high on beat 2,047 only.
+
+Tile *t* (0 NW, 1 NE, 2 SW, 3 SE) holds rows 64(*t*/2) to 64(*t*/2)+63 and
+columns 64(*t* mod 2) to 64(*t* mod 2)+63. Inside the tile the word address is
+*w* = row x 8 + column/8, so a tile is 512 words. The patch stream alternates
+between the two tiles of a half in bursts of eight words, which means that the
+north tiles are full after beat 1,023 and the south tiles after beat 2,047.
+For example, beat 24 is row 1, columns 64 to 71, and goes to NE as word 8.
+
+Blocks and connectivity
+=======================
+
+The labeler works on 2x2 blocks. Block (*r*, *c*), with *r* and *c* from 0 to
+31, holds the pixels a = (2r, 2c), b = (2r, 2c+1), c = (2r+1, 2c) and
+d = (2r+1, 2c+1). A block is foreground when any of its pixels is. Two blocks
+are joined only where foreground pixels touch as 8-neighbours, so a block
+needs its own four bits, the foreground bits of pixel row 2r-1 (the line
+buffer, 64 bits) and the right-hand pixels of the block to its left.
+
+.. list-table:: Join rules (lb is the line buffer, L.b and L.d the left block's right column)
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - neighbour
+     - joined when
+     - exists for
+   * - U, block (r-1, c)
+     - (a or b) and (lb[2c] or lb[2c+1])
+     - r > 0
+   * - UL, block (r-1, c-1)
+     - a and lb[2c-1]
+     - r > 0, c > 0
+   * - UR, block (r-1, c+1)
+     - b and lb[2c+2]
+     - r > 0, c < 31
+   * - L, block (r, c-1)
+     - (a or c) and (L.b or L.d)
+     - c > 0
+
+Schedule
+========
+
+The table gives the steady state in cycles from the first beat of patch N,
+with one patch every 2,560 cycles and 64 labels per tile. The testbench cycle
+figures are compared with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cycles
+     - work
+   * - 0 to 1,024
+     - north tiles filled
+   * - 1,024 to 2,048
+     - south tiles filled
+   * - 1,024 to 3,100
+     - north tiles labeled (1,024 blocks at two cycles each), merges into
+       parent bank N mod 2
+   * - 2,048 to 4,130
+     - south tiles labeled, merges into the same bank
+   * - up to 4,300
+     - last seam pairs and queued merges applied
+   * - 4,300 to 5,100
+     - flatten, in which every used label gets its root's defect index
+   * - 5,100 to 5,700
+     - the four tiles flush their records, the reducer folds them into the
+       record table and clears each looked-up parent entry
+   * - 5,700 to 5,900
+     - records sent, three beats each, then the trailer
+   * - 6,144
+     - the north tiles of patch N+2 start merging into the same bank
+
+A tile is flushed while the same partition labels the next tile, which is why
+the feature table is shared by two tiles through the circular label
+allocator. The parent banks set the limit. Each bank serves every other
+patch and is busy for about 4,700 cycles per patch (from the first merges at
+cycle 1,024 to the last clear at 5,700), so the two banks taking turns could
+accept a patch every 4,700 / 2 = 2,350 cycles. The sustained interval of
+2,560 cycles therefore has (2,560 - 2,350) / 2,560 = 8% of margin. The labeler is not the
+limit. It needs 2,048 cycles a tile for its blocks and loses up to 128 more to
+flush reads when every block is foreground (64 records, two cycles each).
+
+The schedule is also budgeted in port cycles. A merge may cost at most 2.5
+parent-bank cycles on average. The budget comes from the comb pattern (two
+combs a tile, 64 labels and 62 merges), in which NW and NE each send a merge
+every two cycles in lockstep while the seam unit adds its own. The queues
+then fill and the tiles stall, and at 4 port cycles a merge the north tiles
+overran the 2,560-cycle interval at a queue depth of 4 (design review, R10).
+A merge on two roots, or on labels whose roots are cached, costs one read and
+one write, and only the rest pay for find steps.
+
+Partition: tile_labeler
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``tl_fill``
+     - writes ``px`` words into the fill bank at one per cycle, latches that
+       bank's threshold pair with the tile's first word and checks
+       ``px_last`` on word 511
+   * - ``tl_pixbuf``
+     - the two pixel banks (ping-pong by tile), the read path and the
+       read-back port
+   * - ``tl_thresh``
+     - foreground bits, magnitudes and partial block features
+   * - ``tl_label``
+     - block labeling, the line buffer and the circular label allocator
+   * - ``tl_feat``
+     - the feature table and its read-modify-write pipeline
+   * - ``tl_eqq``
+     - union-find request queue of ``UF_QUEUE_DEPTH`` entries
+   * - ``tl_edge``
+     - edge entries for the seam unit
+   * - ``tl_flush``
+     - the flush stream
+   * - ``tl_ctrl``
+     - tile sequencing and status
+
+Every partition input goes to a flip-flop and every output comes from one, so
+the top budgets only the wire between.
+
+Pixel buffer
+------------
+
+Each tile is held in one of two 512x64 banks (``u_pix_bank0`` and
+``u_pix_bank1``, RM_IHPSG13_1P_512x64_c2_bm_bist). Tile parity 0 is filled
+into bank 0 and parity 1 into bank 1. The fill bank is only written and the
+label bank only read, so fill and labeling never meet on one port. The
+arrangement follows the dual-bank local memory of the LEAP thesis (a
+loop-pipelined coarse-grained reconfigurable architecture, chapter 2, the
+dual memory bank), which is otherwise background to this design.
+
+A pixel read takes three cycles from the address register to the block
+register. The stages are the address register, the SRAM, the DOUT register
+behind a 2:1 bank multiplexer with a registered select, and the block
+register. Up to four cycles are allowed. The memo on the pixel-buffer rebank
+(``memory_rebank.rst``) maps the withdrawn 1024x64 macro to these banks.
+
+Each pixel bank has its own threshold pair, written with the bank's first fill
+word and selected with the label bank's registered select. We need two pairs
+because the fill of the next tile overlaps the labeling of the current one by
+about 540 cycles.
+
+The read-back port reads one word of either bank for the APB debug window. It
+shares the address and DOUT registers with the labeler, so a request is
+accepted only in a cycle with no labeling read and no fill write to its bank,
+and the word reaches a block register of its own with the latency of the pixel
+read. The partition testbench measures the read latency on this port.
+
+Labeling
+--------
+
+Blocks are scanned in raster order, one every two cycles. A background block
+has label 0. A foreground block that joins no neighbour gets a new label. A
+block that joins one or more labels takes the numerically smallest and sends a
+merge pair for every other distinct label it joins: (min, mid) and then
+(min, max) for three, (min, max) for two. At most three distinct labels can
+meet in one block, for example above-left, above-right and left with the
+column between them empty. In the same cycle every line-buffer entry, and the
+saved left and upper-left labels, holding one of the larger labels is
+rewritten to the smallest. After that rewrite two different labels in the line
+buffer always belong to different sets, so a tile sends at most one merge
+fewer than it has labels (63 at the sustained density).
+
+Each block on the tile border also sends one edge entry per side it touches,
+128 entries a tile including background blocks.
+
+Label allocation and release
+----------------------------
+
+Labels are 8 bits, 1 to 255, allocated circularly (the label after 255 is 1).
+A tile's labels therefore form the range first to first+count-1, possibly
+wrapped, and the next tile of the same partition starts after it. The first
+tile after reset starts at label 1.
+
+A label returns to the allocator only when the top has folded its record and
+cleared its parent entry, which the reducer signals per tile with
+``fl_release``. A label is allocated only while fewer than 255 are
+outstanding, and labeling stalls otherwise (``st_alloc_wait``). This keeps a
+recycled label out of a parent bank that still holds its old link, whatever
+the record channel is doing.
+
+A tile that already holds 255 labels allocates no more. Every new component
+then takes the tile's last label, and the tile is a cluster tile, which is
+reported with its end marker and turns the whole patch into one cluster
+record.
+
+Feature table
+-------------
+
+``u_feat_lo`` and ``u_feat_hi`` (RM_IHPSG13_1P_256x64_c2_bm_bist) form 256
+records of 128 bits, addressed by label, in tile coordinates. The record
+layout is given in the interface specification. Each block's foreground
+pixels are added to the block's label.
+
+The update is a four-cycle read-modify-write: read at cycle 0, DOUT
+registered at cycle 1, added at cycle 2 and written at cycle 3. Reads and
+writes use alternate cycles, so one block every two cycles fits, and the two
+updates in flight are forwarded to a read of the same label. A new label
+writes its first record without a read. Flush reads take the read slots that
+labeling leaves free and stall labeling when there are none.
+
+Flush
+-----
+
+When the top asks for a tile (``fl_req``), the partition streams that tile's
+records in allocation order, one label per beat, with the last one marked. A
+tile with no labels sends a single empty beat.
+
+Top: region_extractor
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``rx_pix_in``
+     - west-edge input registers, framing check, patch number, tile
+       routing, a skid FIFO so that ``pix_ready`` comes from a register,
+       and the pipelined pixel bus along the spine
+   * - ``rx_apb``
+     - APB slave on ``pclk`` with identification, control, thresholds,
+       counters and the read-back window
+   * - ``rx_cdc``, ``rx_rst``
+     - synchronizer wrappers and handshakes, and the reset synchronizers
+   * - ``rx_seam``
+     - edge stores and pairing of the four seams and the centre corner
+   * - ``rx_union_find``
+     - receive queues for the four merge channels and the seam unit, the
+       crossbar and the two bank engines
+   * - ``rx_uf_xbar``
+     - five request ports (four tiles and the seam unit) to two bank
+       engines by patch parity, round robin
+   * - ``rx_uf_bank`` (two)
+     - engine and 1024x16 parent bank: merge, flatten, lookup, clear, and a
+       sweep of every entry after reset
+   * - ``rx_reducer``
+     - patch sequencing, flush requests, folding into the record table
+   * - ``rx_rec_out``
+     - record beats, the trailer and the two-entry output stage
+
+Input and framing
+-----------------
+
+``rx_pix_in`` counts beats 0 to 2,047 per patch and drives ``px_last`` on
+each tile's own 512th word. It also restores framing. After an early
+``pix_last`` it pads the rest of the patch with zero pixels while
+``pix_ready`` is low, and when beat 2,047 arrives without ``pix_last`` it
+ends the patch there and discards beats up to and including the next
+``pix_last``. The trailer flags such a patch as short or long, and the
+framing counter counts it once. The thresholds in force when the first beat
+of a patch is accepted travel with the pixel bus and are latched by every
+tile with its first word.
+
+Seams
+-----
+
+A label's global index is {tile, label}, 10 bits. The seam unit stores both
+sides of every seam, 32 entries each because tiles stall independently, and
+tests each arriving entry against the other side's stored entries at indices
+r-1, r and r+1 with the border pixels. Every pixel-touching pair is then
+tested when its later member arrives. Storing one side is not enough, because
+on the vertical seams the two sides alternate entry by entry and the
+diagonals would be missed. At the centre the diagonal pairs NW-SE and NE-SW
+are checked too. Repeated pairs are dropped.
+
+Union-find
+----------
+
+There are two parent banks (``u_uf_bank0`` and ``u_uf_bank1``,
+RM_IHPSG13_1P_1024x16_c2_bm_bist), one per patch parity, each with its own
+engine. An entry is {parent[9:0], defect[5:0]} addressed by global index.
+After reset both banks are swept to {index, 0}, one entry a cycle in each
+bank.
+
+Every link points the larger root at the smaller, so every parent is below its
+child and a defect's root is its smallest global index. The bank's DOUT is
+registered before any logic, so one find step takes two cycles. The engine
+keeps two merges in flight and a small cache of recent roots, kept coherent
+with every link, so that a merge whose labels are roots or cached costs one
+read and one write. Compressed parents are written in free cycles.
+
+The crossbar serves its five ports round robin. After a port's end marker
+for a bank, that port is held for the bank until its flatten has finished.
+Flatten starts when all five end markers are in and every earlier merge has
+been applied. It visits the used labels in numeric order of the global
+index, so a wrapped tile range is walked as two runs (1 upward to the end,
+then first to 255). A root gets the next defect index and every other label
+copies its parent's index, which is already final because the parent is
+smaller. Indices saturate at 63, and the patch is then an overflow patch.
+
+The engine serves merges of patch N+2 while patch N is still being reduced in
+the same bank, because their labels are disjoint, and a flush never waits for
+labeling. No patch therefore waits on a later one.
+
+Records
+-------
+
+The reducer handles patches in order. When a bank has flattened, it sends
+``fl_req`` to all four tiles and folds every flushed record into the record
+table. The fold looks up the label's defect index, which also writes the
+parent entry back to {itself, 0}, and adds the record to that defect with the
+tile's offset (64 times the tile's column or row, and that times the area for
+the sums). The bank is then clean for the patch after next without a sweep.
+Once all of a tile's records are folded, the tile gets ``fl_release``.
+
+``u_rec_lo`` and ``u_rec_hi`` (RM_IHPSG13_1P_64x64_c2_bm_bist) form 64
+records of 128 bits in patch coordinates. Defect index *k* is the rank of its
+root in increasing global-index order. More than 64 roots fold the rest into
+record 63 and set the overflow flag. A cluster patch folds everything into
+record 0 with the cluster flag. Records are sent in index order, three beats
+each, and every patch ends with a three-beat trailer, so every patch gives at
+least its trailer. A patch with no foreground sends only the trailer.
+
+The output stage holds two beats. Its next states are computed ahead for
+both values of ``rec_ready``, which drives no other logic and reaches only the
+selects of the stage's load multiplexers through a buffer tree.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - func
+     - shift
+     - drives
+   * - ``clk``
+     - 10 ns
+     - 40 ns
+     - all core logic and the four partitions
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - the APB slave and its halves of the crossings
+
+Every crossing between ``clk`` and ``pclk`` goes through a wrapper: two
+flip-flops for a single bit, or held data with a toggle handshake for a
+word. A crossing is constrained by ``set_max_delay 10 -ignore_clock_latency``
+and ``set_false_path -hold``, never by clock groups.
+
+``rst_n`` and ``prst_n`` are active low and asserted asynchronously. Each is
+released through one synchronizer in ``rx_rst``, which is bypassed to the raw
+pin in ``test_mode``. The partitions take the top's synchronized ``rst_n``.
+Both halves of every crossing are reset by either reset (``rst_n`` and
+``prst_n`` combined and synchronized into each domain), so a reset of one
+domain alone never leaves a toggle pair out of step.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - All core logic and the partitions are reset. Patches in flight are
+       lost, the counters clear, the patch number restarts at 0 and the
+       labels at 1. The APB registers keep their values. ``pix_ready`` stays
+       low until the union-find sweep and a full fetch of the configuration
+       have finished. APB accesses to core resources end with PSLVERR while
+       the core is in reset, or when the reset hits them while pending.
+   * - ``prst_n`` alone
+     - The APB registers and the snapshot registers are reset and PREADY is
+       low during the reset. The core keeps running, and its configuration
+       copy returns to the reset values from the next patch boundary.
+
+Test
+====
+
+The design has full scan with muxed-D flip-flops (sg13g2_sdfrbpq_1) and runs
+shift at 25 MHz on every chain. There are eleven chains. Each partition has
+two (chains 0 and 1 in NW, 2 and 3 in NE, 4 and 5 in SW, 6 and 7 in SE), wired
+straight from the top's scan ports. The top's own ``clk`` logic has chains 8
+and 9 and its ``pclk`` logic chain 10. Chains are ordered by placement,
+never mix ``clk`` and ``pclk`` flip-flops, and never end on the first stage of
+a synchronizer.
+
+Clock gates are sg13g2_slgcp_1, inserted by the synthesis script for register
+groups that share an enable. Their test enable (SCE) is driven by ``scan_en``,
+so every gated clock runs during shift.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline is 1,300 x 1,100 um (1.430 mm\ :sup:`2`) in
+orientation R0, with its ports on the south edge, which faces the spine. The
+macros form a column on the west side, away from the die centre. The logic
+column is on the east side, facing the centre channel of the top.
+
+.. list-table:: Partition macros (sizes from the kit LEFs)
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - instance
+     - macro
+     - size (um)
+     - orientation
+   * - ``u_pix_bank0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - R0, pins south
+   * - ``u_pix_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - MX, pins north
+   * - ``u_feat_lo``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - R0, pins south
+   * - ``u_feat_hi``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - MX, pins north
+
+The kit places all signal pins of these macros on one long edge, and their
+obstructions block Metal1 to Metal4. The pixel banks face each other pins
+inward across an 80 um channel, and below them the feature tables do the same
+across a second 80 um channel. The channels hold only the register rows at the
+SRAM pins (address, write data and DOUT). The adders, forwarding, labeler and
+bank multiplexers sit in the logic column at the channels' east ends, which a
+5.2 ns feature read can reach (see Timing budgets). The port logic runs along
+the south edge.
+
+The column is built from the north edge down as follows, with a 10 um core
+margin and 10 um halos on the macro edges without pins.
+
+.. list-table:: Macro column, north to south
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - height (um)
+   * - core margin and halo
+     - 20.00
+   * - ``u_pix_bank0``
+     - 191.34
+   * - pixel channel
+     - 80.00
+   * - ``u_pix_bank1``
+     - 191.34
+   * - two halos between the pairs
+     - 20.00
+   * - ``u_feat_lo``
+     - 118.78
+   * - feature channel
+     - 80.00
+   * - ``u_feat_hi``
+     - 118.78
+   * - total
+     - 820.24
+   * - left for the south port strip, its halo and the core margin
+     - 279.76
+
+Across, the column takes 10 + 10 + 784.48 + 10 = 814.48 um, which leaves a
+logic column of 1,300 - 814.48 - 10 = 475.52 um. Each channel is
+784.48 x 80 = 62,758 um\ :sup:`2`.
+
+The 52% utilization counts cells and macros against the outline. The macros
+are 2 x 150,102 + 2 x 93,181 = 486,566 um\ :sup:`2` (0.487 mm\ :sup:`2`), so
+52% of 1.430 mm\ :sup:`2` leaves 0.257 mm\ :sup:`2` for 14,000 cells, about
+18.4 um\ :sup:`2` a cell. The cells then fill about 30% of the area outside
+the macros and their halos. These figures rest on the cell estimate.
+
+Top
+---
+
+The four partitions sit around a horizontal spine that runs from the west
+edge to the east edge. NW is placed at R0 and NE at MY above the spine, SW at
+MX and SE at R180 below it, so every partition's port edge faces the spine and
+its logic column faces the centre channel.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - derivation
+   * - width
+     - 2 x 1,300 + 30 = 2,630 um
+   * - height
+     - 2 x 1,100 + 450 = 2,650 um
+   * - area
+     - 6.970 mm\ :sup:`2`
+   * - centre channels (north and south)
+     - 2,630 - 2 x 1,300 = 30 um wide, 1,100 um long
+   * - spine
+     - 2,650 - 2 x 1,100 = 450 um tall, 1.184 mm\ :sup:`2`
+
+The channel between the north partitions carries the APB wires from the north
+edge, and the one between the south partitions carries the scan wires from
+the south edge. Neither holds cells.
+
+The spine holds ``rx_pix_in`` at the west edge, the seam unit, the crossbar
+and both parent banks in the middle, and the reducer, both record macros and
+``rx_rec_out`` at the east edge. The parent banks (236.8 x 336.46 um each)
+stand side by side with their pins south toward the engines, which leaves
+450 - 336.46 - 10 = 103.54 um under them for the engines and the crossbar.
+The record macros (784.48 x 64.36 um each) face each other across an 80 um
+channel, 208.72 um in all. The pixel bus has a register stage about every
+millimetre of the spine.
+
+The top macros are 2 x 79,674 + 2 x 50,489 = 260,326 um\ :sup:`2`. With
+16,000 cells at the partition's average, about 0.294 mm\ :sup:`2`, the spine
+is 47% used. Counting every partition at 52%, the whole block is 51% used.
+Both figures are estimates.
+
+Layers and power
+----------------
+
+The partition routes signals on Metal2 to TopMetal1, has its rails on Metal1
+and straps on Metal5 and TopMetal1, and brings its supply pins out on
+TopMetal1. Metal5 straps cross the SRAMs to reach their Metal4 supply pins.
+The top routes signals on Metal2 to TopMetal1 and uses TopMetal2 for power
+only, which joins the partitions' TopMetal1 pins.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition may drop 1.5% from its TopMetal1 pins to any
+cell, and the top 1.5% from its own supply pins to the partition pins and to
+its own cells.
+
+Timing budgets
+==============
+
+The budgets are for the slow corner (1.08 V, 125 C) at 10 ns, with 0.3 ns of
+setup uncertainty and 5% derate. SRAM DOUT times are the planned figures at
+the slow corner. The time left is 10 - 0.3 - 1.05 x DOUT, before the setup of
+the capturing flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - 1024x16 parent bank DOUT, 7.1 ns
+     - 2.2 ns left, so DOUT goes straight into a register
+   * - 512x64 pixel bank DOUT, 6.4 ns
+     - 3.0 ns left for the 2:1 bank multiplexer and the wire to the DOUT
+       register
+   * - 256x64 feature and 64x64 record DOUT, 5.2 ns
+     - 4.2 ns left, enough for the wire from the channel to the logic column
+   * - pixel read
+     - 3 cycles from address register to block register (4 allowed)
+   * - feature read-modify-write
+     - 4 cycles with forwarding, one block every two cycles
+   * - parent find step
+     - 2 cycles
+   * - merge
+     - 2.5 parent-bank cycles on average
+   * - ``pix_*`` inputs
+     - 4.5 ns outside, into registers at the west edge
+   * - ``pix_ready``, ``rec_valid``, ``rec_data``, ``rec_last``
+     - from registers
+   * - ``rec_ready``
+     - 3.5 ns inside (3.2 ns after uncertainty), through a buffer tree of
+       fanout 8 at most to the output stage's load selects (about 1.9 ns
+       estimated)
+   * - APB
+     - 8 ns in and 8 ns out of the 20 ns period, and no path from an input to
+       an output
+   * - partition ports
+     - register to register, the top budgets only the wire
+   * - crossings
+     - 10 ns maximum delay
+
+Sizing parameter
+================
+
+``UF_QUEUE_DEPTH`` is the number of entries in each tile's union-find request
+queue. It is a constant in ``rx_pkg`` because the hardened partition takes no
+parameter override. The plan is 8, and 4 to 16 are accepted. The patch rate
+must hold at a depth of 4, and ``make bench-depths`` runs the workload and
+comb cases at 4, 8 and 16. The depth moves the partition by only about 400
+cells, so it is set at trial synthesis within 4 to 16 to come nearest to the
+planned size, and no logic is added to reach a size.
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - placed cells
+     - SRAM area
+   * - ``tile_labeler``
+     - 14,000 (about 7,000 logic cells before buffering)
+     - 0.487 mm\ :sup:`2`
+   * - ``region_extractor``, own logic
+     - 16,000
+     - 0.260 mm\ :sup:`2`
+   * - whole block
+     - 72,000
+     - 2.207 mm\ :sup:`2`
+
+Counted from the units without ABC's buffers, a partition may land nearer
+8,000 to 9,000 placed cells. Trial synthesis counts the cells per module, and
+if the design is still off after the depth is set, the planned size and the
+outline are corrected.
+
+RTL freeze
+==========
+
+.. warning::
+
+   The RTL is not frozen yet. The outlines, utilization and cell counts in
+   this document are estimates. At RTL freeze the partition and top outlines
+   are fixed from the trial synthesis figures and join the sign-off limits.
+   The added pixel banks must fit the partition outline fixed then.
