@@ -1,0 +1,66 @@
+// Reset synchronizers of the core and APB domains and of the crossings between them
+module rx_rst (
+  input  logic clk,
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic prst_n,
+  input  logic test_mode,
+  output logic core_rst_n,
+  output logic apb_rst_n,
+  output logic cross_core_rst_n,
+  output logic cross_apb_rst_n,
+  output logic core_active
+);
+
+  logic both_rst_n;
+  logic core_sync_n;
+  logic apb_sync_n;
+  logic cross_core_sync_n;
+  logic cross_apb_sync_n;
+
+  // Either reset clears both halves of every crossing
+  assign both_rst_n = rst_n & prst_n;
+
+  rx_sync u_core_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_sync_n)
+  );
+
+  rx_sync u_apb_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (1'b1),
+    .q     (apb_sync_n)
+  );
+
+  rx_sync u_cross_core_sync (
+    .clk   (clk),
+    .rst_n (both_rst_n),
+    .d     (1'b1),
+    .q     (cross_core_sync_n)
+  );
+
+  rx_sync u_cross_apb_sync (
+    .clk   (pclk),
+    .rst_n (both_rst_n),
+    .d     (1'b1),
+    .q     (cross_apb_sync_n)
+  );
+
+  // Core reset state seen from the APB side, cleared at once by rst_n
+  rx_sync u_core_active_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_active)
+  );
+
+  // Test mode bypass to the pins
+  assign core_rst_n       = test_mode ? rst_n : core_sync_n;
+  assign apb_rst_n        = test_mode ? prst_n : apb_sync_n;
+  assign cross_core_rst_n = test_mode ? both_rst_n : cross_core_sync_n;
+  assign cross_apb_rst_n  = test_mode ? both_rst_n : cross_apb_sync_n;
+
+endmodule
