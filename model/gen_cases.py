@@ -655,8 +655,12 @@ TOP_CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("--out", help="folder to write into (default: tests/cases)")
     args = parser.parse_args()
 
+    global CASES_DIR
+    if args.out:
+        CASES_DIR = args.out
     os.makedirs(CASES_DIR, exist_ok=True)
     names = args.cases or list(PARTITION_CASES) + list(TOP_CASES)
     total = 0
