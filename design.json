@@ -30,7 +30,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ccl_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "macros": ["tile_labeler", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist",
              "RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/region_extractor/config.mk", "sdc": ["constraints/region_extractor.func.sdc"]},

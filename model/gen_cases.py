@@ -428,6 +428,12 @@ def basic():
     return [(good_beats(blob_patch(rng, n).image), 24, -24) for n in (6, 12, 20, 30)]
 
 
+def reset():
+    # Not the reset threshold, so a configuration lost to a core reset shows
+    rng = np.random.default_rng(210)
+    return [(good_beats(blob_patch(rng, n).image), 32, -28) for n in (10, 16, 24)]
+
+
 def workload():
     rng = np.random.default_rng(202)
     patches = []
@@ -649,6 +655,7 @@ TOP_CASES = {
     "dense": dense,
     "cluster_overflow": cluster_overflow,
     "comb": comb,
+    "reset": reset,
 }
 
 

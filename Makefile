@@ -1,0 +1,37 @@
+# Region extractor: tests, flow and sign-off
+
+SHELL := /bin/bash
+# Yosys's abc hangs with a long TMPDIR and no terminal
+export TMPDIR := /tmp
+
+SIGNOFF_CORES ?= 4
+LEVELS = tile_labeler region_extractor
+
+.PHONY: help test ci model-check function early signoff
+
+help:
+	@echo "make test      model check, both benches, patch and tile interval at queue depths 4, 8, 16"
+	@echo "make ci        what CI runs: sign-off function checks, early constraint checks, partition flow to placement"
+	@echo "make signoff   every level from a clean checkout to GDS, then signoff and the own checks"
+
+include tb/bench.mk
+include flow/flow.mk
+include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
+
+# Reference model and its vectors
+model-check:
+	python3 model/check_model.py
+	python3 model/check_model.py --cases tests/cases
+	rm -rf build/cases-check
+	python3 model/gen_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
+
+test: model-check bench-tile bench-top bench-depths
+
+# Sign-off function checks, each level in its own folder
+function: $(addprefix function-,$(LEVELS))
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+
+ci: model-check function early-tile_labeler early-region_extractor flow-ci
