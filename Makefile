@@ -35,3 +35,10 @@ function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
 ci: model-check function early-tile_labeler early-region_extractor flow-ci
+
+# Constraints and taps before routing: the placed partition, the synthesized top
+early-tile_labeler: tile-global
+	signoff run signoff/tile_labeler.toml --early build/tile_labeler/3_global.odb -j $(SIGNOFF_CORES) --out build/signoff/tile_labeler.early
+
+early-region_extractor: top-synth
+	signoff run signoff/region_extractor.toml --early build/region_extractor/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/region_extractor.early
