@@ -15,7 +15,7 @@ quarter of a patch (a tile) and is placed four times. The top
 tile borders in a union-find table, folds the tile features into per-defect
 records and sends them east. Everything runs on ``clk`` except the APB slave,
 which runs on ``pclk``. The ports, record formats and registers are given in
-the interface specification (``interface.rst``).
+the region extractor interface specification.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -193,8 +193,8 @@ dual memory bank), which is otherwise background to this design.
 A pixel read takes three cycles from the address register to the block
 register. The stages are the address register, the SRAM, the DOUT register
 behind a 2:1 bank multiplexer with a registered select, and the block
-register. Up to four cycles are allowed. The memo on the pixel-buffer rebank
-(``memory_rebank.rst``) maps the withdrawn 1024x64 macro to these banks.
+register. Up to four cycles are allowed. The memo Pixel buffer rebank
+maps the withdrawn 1024x64 macro to these banks.
 
 Each pixel bank has its own threshold pair, written with the bank's first fill
 word and selected with the label bank's registered select. We need two pairs
