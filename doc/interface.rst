@@ -743,5 +743,7 @@ to a core resource that starts before STATUS[0] has fallen ends with PSLVERR,
 and one that starts after it completes normally, however soon.
 
 After ``prst_n`` rises, the APB registers hold their reset values and the
-first access completes normally. The core takes the reset thresholds from the
-next patch boundary.
+first access completes normally. The APB slave leaves reset at the second
+rising edge of ``pclk`` after ``prst_n`` rises, so a register read that
+waits across the release sees PREADY high at the fourth edge. The core takes
+the reset thresholds from the next patch boundary.

@@ -554,6 +554,17 @@ def framing():
     return patches
 
 
+def band_patch(rng):
+    """229 labels a tile, as seven bands of 32 bars and five dots."""
+    canvas = Canvas(rng, 128)
+    for base in (0, 64):
+        for band in range(7):
+            canvas.comb(base + 8 * band, base + 8 * band + 6, 0, 127)
+        for left in (0, 64):
+            canvas.dots(5, top=base + 57, left=left, height=6, width=64)
+    return canvas
+
+
 def wrap_comb_u(canvas, top, left):
     """U-shaped defect with 30 labels of small combs between its arms."""
     canvas.line(top + 2, left + 4, top + 40, left + 4)
@@ -568,14 +579,7 @@ def wrap():
     rng = np.random.default_rng(206)
     patches = []
 
-    # 229 labels a tile, as seven bands of 32 bars and five dots
-    canvas = Canvas(rng, 128)
-    for base in (0, 64):
-        for band in range(7):
-            canvas.comb(base + 8 * band, base + 8 * band + 6, 0, 127)
-        for left in (0, 64):
-            canvas.dots(5, top=base + 57, left=left, height=6, width=64)
-    patches.append(canvas)
+    patches.append(band_patch(rng))
 
     canvas = Canvas(rng, 128)
     for t in range(4):
@@ -625,7 +629,41 @@ def cluster_overflow():
     patches.append(canvas)
 
     patches.append(blob_patch(rng, 12))
+
+    # a cluster tile in each other position
+    for t in (1, 2, 3):
+        canvas = blob_patch(rng, 6)
+        top, left = tile_window(t)
+        canvas.image[top:top + 64, left:left + 64] = background(rng, (64, 64), 20)
+        for y in range(top + 1, top + 63, 2):
+            for x in range(left + 1, left + 63, 2):
+                canvas.on(y, x)
+        patches.append(canvas)
+
+    patches.append(Canvas(rng, 128))
+    patches.append(blob_patch(rng, 8))
+    patches += stalled_patches(rng)
     return [(good_beats(canvas.image), 24, -24) for canvas in patches]
+
+
+def stalled_patches(rng):
+    """Two patches in which every tile of the second waits for labels.
+
+    The first leaves 229 labels in every tile, so each tile of the second stops at its 27th label
+    until the reducer releases its tile of the first, one tile after the other. We place the labels
+    so that NW and SW finish first, NE sends its end marker next and SE starts its merges only after
+    that, with nothing on the seams, so the crossbar has to serve SE alone right after NE.
+    """
+    heavy = band_patch(rng)
+
+    canvas = Canvas(rng, 128)
+    canvas.dots(40, top=52, left=4, height=9, width=56)
+    canvas.dots(40, top=28, left=68, height=9, width=56)
+    canvas.dots(40, top=116, left=4, height=9, width=56)
+    canvas.dots(40, top=68, left=68, height=5, width=56)
+    for top in (100, 108, 116):
+        canvas.comb(top, top + 5, 70, 123)
+    return [heavy, canvas]
 
 
 def comb():

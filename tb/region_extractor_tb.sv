@@ -55,6 +55,7 @@ module region_extractor_tb;
   logic        apb_pslverr;
 
   logic [10:0] scan_out;
+  logic        test_mode = 1'b0;
 
   region_extractor dut (
     .clk         (clk),
@@ -78,7 +79,7 @@ module region_extractor_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (11'd0),
     .scan_out    (scan_out)
   );
@@ -170,10 +171,19 @@ module region_extractor_tb;
     apb_pwrite <= 1'b0;
   endtask
 
+  // Completed snapshots since the last reset of either domain, which sets the parity of the
+  // snapshot handshake's toggles
+  int snaps_since_reset = 0;
+
+  always @(negedge rst_n or negedge prst_n)
+    snaps_since_reset = 0;
+
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata, input bit expect_error = 1'b0);
     logic [31:0] rdata;
     bit error;
     apb_access(1'b1, addr, wdata, rdata, error);
+    if ((addr == AddrSnap) && !error)
+      snaps_since_reset++;
     if (error !== expect_error)
       fail($sformatf("APB write of 0x%08h to 0x%03h: PSLVERR %b, expected %b", wdata, addr, error, expect_error));
   endtask
@@ -788,6 +798,65 @@ module region_extractor_tb;
     core_reset(1'b0, (patches < 2) ? patches : 2);
     wait_output(patch_out_end[tx_patches - 1]);
     check_counters();
+    test_mode_core_pulse();
+  endtask
+
+  // In test mode rst_n reaches the core and both halves of the crossings without synchronizers, so
+  // a pulse can fall between two pclk edges. The snapshot must keep its values over it. An odd
+  // number of snapshots first leaves the snapshot acknowledge toggle at 1, which the pulse has to
+  // clear on the pclk side as well.
+  task automatic test_mode_core_pulse();
+    int patches_seen;
+    int records_out;
+    patches_seen = trailers_seen;
+    records_out = records_seen;
+    tx_enable = 1'b0;
+    apb_lock();
+    if (snaps_since_reset % 2 == 0)
+      apb_write(AddrSnap, 32'h1);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.05);
+    rst_n = 1'b0;
+    #(period_ns * 0.15);
+    rst_n = 1'b1;
+    clear_core_state();
+    repeat (4) @(posedge pclk);
+    test_mode = 1'b0;
+    apb_expect(AddrPatches, patches_seen, "CNT_PATCHES after a core reset pulse in test mode");
+    apb_expect(AddrRecords, records_out, "CNT_RECORDS after a core reset pulse in test mode");
+    wait_status(32'h1);
+    apb_write(AddrSnap, 32'h1);
+    apb_expect(AddrPatches, 32'd0, "CNT_PATCHES after a core reset pulse in test mode and a SNAP");
+    apb_expect(AddrRecords, 32'd0, "CNT_RECORDS after a core reset pulse in test mode and a SNAP");
+    apb_unlock();
+  endtask
+
+  // An ID read set up while prst_n is low waits across the release. The slave leaves reset on the
+  // second pclk edge after prst_n rises and answers on the third, so PREADY is seen on the fourth
+  // edge, or on the second in test mode.
+  task automatic release_apb_reset(input int expected_edges);
+    int edges;
+    repeat (2) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= AddrId;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    repeat (2) @(posedge pclk);
+    #4.0;
+    prst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+    end while (!apb_pready && (edges < 20));
+    if ((edges != expected_edges) || (apb_prdata !== IdValue) || (apb_pslverr !== 1'b0))
+      fail($sformatf("ID read waiting across the APB reset release: PREADY on pclk edge %0d (expected %0d), data 0x%08h, PSLVERR %b",
+                     edges, expected_edges, apb_prdata, apb_pslverr));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
   endtask
 
   // APB reset while the core streams. Traffic and counters carry on, registers return to reset.
@@ -819,9 +888,7 @@ module region_extractor_tb;
     apb_penable = 1'b0;
     $display("APB reset at cycle %0d during patch %0d", cycle, target);
     thresh_shadow = ThreshReset;
-    repeat (5) @(posedge pclk);
-    #4.0;
-    prst_n = 1'b1;
+    release_apb_reset(4);
     apb_expect(AddrThresh, {16'd0, ThreshReset}, "THRESH after an APB reset");
     apb_expect(AddrPatches, 32'd0, "CNT_PATCHES after an APB reset");
     apb_expect(AddrRbAddr, 32'd0, "RB_ADDR after an APB reset");
@@ -857,6 +924,16 @@ module region_extractor_tb;
       apb_expect(AddrPatches, trailers_seen, "CNT_PATCHES after an APB reset under a SNAP");
       apb_expect(AddrRecords, records_seen, "CNT_RECORDS after an APB reset under a SNAP");
     end
+
+    // Test mode takes prst_n straight from the pin
+    test_mode = 1'b1;
+    @(posedge pclk);
+    #4.0;
+    prst_n = 1'b0;
+    release_apb_reset(2);
+    repeat (4) @(posedge pclk);
+    test_mode = 1'b0;
+    apb_expect(AddrId, IdValue, "ID after test mode");
     apb_unlock();
   endtask
 

@@ -131,6 +131,9 @@ module tile_labeler_tb;
   bit    pixel_gaps = 1'b0;
   bit    random_ready = 1'b0;
   int    flush_delay_max = 4;
+  bit    release_lag = 1'b0;
+  bit    slow_edge_ready = 1'b0;
+  bit    requests_in_reset = 1'b0;
   bit    readback_on = 1'b0;
   int    checked_tiles = MaxTiles;
   int    errors = 0;
@@ -216,7 +219,10 @@ module tile_labeler_tb;
   int ready_hold [0:2];
   bit ready_level [0:2];
 
+  // A slow edge receiver keeps the edge queue full, so a corner block pushes its two entries onto two
   function automatic bit next_ready(input int channel);
+    if (slow_edge_ready && (channel == 1))
+      return (cycle % 8) == 0;
     if (!random_ready)
       return 1'b1;
     if (ready_hold[channel] == 0) begin
@@ -364,11 +370,47 @@ module tile_labeler_tb;
   int     hold_cycles = 0;
   bit     alloc_wait_seen = 1'b0;
   longint release_cycle = 0;
+  longint last_release_cycle = 0;
+
+  // With release_lag a tile is released only once the next one has been flushed too, or when
+  // labeling waits for labels, or when no tile follows, so two flushed tiles can wait for release.
+  int request_delay = -1;
+  int release_delay = -1;
 
   always @(posedge clk) begin
     fl_req <= 1'b0;
     fl_release <= 1'b0;
-    if (rst_n) begin
+    if (!rst_n && requests_in_reset) begin
+      fl_req <= 1'b1;
+      fl_bank <= 1'b0;
+      fl_release <= 1'b1;
+    end
+    if (rst_n && release_lag) begin
+      if (request_delay < 0) begin
+        if ((eq_tile > flush_requested) && (flush_done == flush_requested) && (flush_requested - flush_tile < 2))
+          request_delay = $urandom_range(flush_delay_max);
+      end else if (request_delay > 0) begin
+        request_delay--;
+      end else begin
+        fl_req <= 1'b1;
+        fl_bank <= flush_requested[0];
+        flush_requested++;
+        request_delay = -1;
+      end
+
+      if (release_delay < 0) begin
+        if ((flush_done > flush_tile) &&
+            ((flush_done > flush_tile + 1) || st_alloc_wait || (flush_tile + 1 >= tx_tiles)))
+          release_delay = $urandom_range(flush_delay_max);
+      end else if (release_delay > 0) begin
+        release_delay--;
+      end else begin
+        fl_release <= 1'b1;
+        flush_tile++;
+        last_release_cycle = cycle;
+        release_delay = -1;
+      end
+    end else if (rst_n) begin
       case (flush_state)
         0: if (eq_tile > flush_tile) begin
           flush_delay = $urandom_range(flush_delay_max);
@@ -392,12 +434,30 @@ module tile_labeler_tb;
             alloc_wait_seen = 1'b1;
         end else begin
           fl_release <= 1'b1;
+          last_release_cycle = cycle;
           if (flush_tile == hold_tile)
             release_cycle = cycle;
           flush_tile++;
           flush_state = 0;
         end
       endcase
+    end
+  end
+
+  // Labeling may wait for labels only while 255 are outstanding. The tiles from the oldest one not
+  // yet released up to two beyond the last end marker received bound that number, and a release
+  // takes a few cycles to reach the allocator.
+  int tile_labels [0:MaxTiles-1];
+
+  always @(posedge clk) begin
+    int bound;
+    if (rst_n && st_alloc_wait && (cycle - last_release_cycle > 8)) begin
+      bound = 0;
+      for (int t = flush_tile; (t <= eq_tile + 2) && (t < tx_tile + 1) && (t < MaxTiles); t++)
+        bound += tile_labels[tx_source[t]];
+      if (bound < 255)
+        fail($sformatf("st_alloc_wait high with at most %0d labels outstanding (tiles %0d to %0d)", bound,
+                       flush_tile, eq_tile + 2));
     end
   end
 
@@ -565,6 +625,12 @@ module tile_labeler_tb;
                test_name, case_name, tiles, eq_total, edge_total, flush_total);
       $finish;
     end
+    for (int i = 0, t = 0; i < eq_total; i++) begin
+      if (eq_expect[i][19]) begin
+        tile_labels[t] = 32'(eq_expect[i][7:0]);
+        t++;
+      end
+    end
     for (int t = 0; t < MaxTiles; t++) begin
       tx_source[t] = t % tiles;
       drop_last_tile[t] = 1'b0;
@@ -711,6 +777,13 @@ module tile_labeler_tb;
       fail("no stable word for the read-back after the reset");
       return;
     end
+
+    // A flush request and a release at the last edge of the reset must die with it
+    requests_in_reset = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.1);
+    requests_in_reset = 1'b0;
+    @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     released = cycle;
@@ -811,9 +884,11 @@ module tile_labeler_tb;
         pixel_gaps = 1'b1;
         random_ready = 1'b1;
         flush_delay_max = 200;
+        release_lag = 1'b1;
       end
       "reset":    random_ready = 1'b1;
       "comb":     flush_delay_max = 0;
+      "wrap":     slow_edge_ready = 1'b1;
       default: ;
     endcase
 
