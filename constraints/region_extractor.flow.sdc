@@ -1,0 +1,5 @@
+# region_extractor constraints for the flow
+# scan_en and test_mode stay free here, so shift paths get hold repair too.
+
+source [file join [file dirname [info script]] region_extractor.clocks.sdc]
+source [file join [file dirname [info script]] region_extractor.io.sdc]
