@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline from the synthesized area
-# 52% utilization with the plan's 1,300 x 1,100 um aspect, but never lower
-# than the SRAM column needs.
+# 52% utilization. The plan's 1,300 x 1,100 um aspect left the top at 0.89
+# once its spine had grown to about 750 um, so the partition is made wider and
+# lower (width 1.37 times the height) to bring the top back to near-square.
+# It is never lower than the SRAM column needs.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,7 +31,8 @@ set pix_height 191.34
 set feat_height 118.78
 set column_height [expr {$port_band + 2 * $pix_height + 2 * $feat_height + 2 * $channel + 3 * $halo}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {max(sqrt($core_area * 1100.0 / 1300.0), $column_height + 2 * $row)}]
+set aspect 1.37
+set height [expr {max(sqrt($core_area / $aspect), $column_height + 2 * $row)}]
 set width [expr {$core_area / $height}]
 set width [expr {ceil($width / $site / 10) * 10 * $site}]
 set height [expr {ceil($height / $row / 2) * 2 * $row}]
