@@ -18,6 +18,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include signoff/checks/checks.mk
 
 # Reference model and its vectors
 model-check:
