@@ -26,7 +26,11 @@ set site 0.48
 set row 3.78
 set halo 10.0
 set channel 90.0
-set port_band 100.0
+# The band under the SRAM column carries the pixel and read-back wires east
+# to the logic column. At 113 um its Metal3 and Metal5 tracks overflowed where
+# the band meets the logic column, so it is 160 um, which still fits the
+# column under the outline.
+set port_band 160.0
 set pix_height 191.34
 set feat_height 118.78
 set column_height [expr {$port_band + 2 * $pix_height + 2 * $feat_height + 2 * $channel + 3 * $halo}]
