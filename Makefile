@@ -43,3 +43,29 @@ early-tile_labeler: tile-global
 
 early-region_extractor: top-synth
 	signoff run signoff/region_extractor.toml --early build/region_extractor/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/region_extractor.early
+
+include flow/backend.mk
+include flow/top_backend.mk
+
+# Every level from a clean checkout to GDS, then signoff and the own checks.
+# The top is placed on the partition's placement views, then the routed views
+# replace them and the top's clock tree and routing are redone on those.
+signoff:
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-final
+	status=0; \
+	signoff run signoff/tile_labeler.toml -j $(SIGNOFF_CORES) --out build/signoff/tile_labeler.full || status=1; \
+	signoff run signoff/region_extractor.toml -j $(SIGNOFF_CORES) --out build/signoff/region_extractor.full || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
+
+# The project's own checks on the final netlists and sign-off reports
+signoff-own:
+	scripts/own_check.sh outlines $(MAKE) --no-print-directory outlines
+	scripts/own_check.sh ir-share $(MAKE) --no-print-directory ir-share
+	scripts/own_check.sh flat-timing $(MAKE) --no-print-directory flat-timing
+	scripts/own_check.sh xcheck-tile $(MAKE) --no-print-directory xcheck-tile NETLIST_TILE=build/tile_labeler/6_final.v
+	scripts/own_check.sh xcheck-top $(MAKE) --no-print-directory xcheck-top NETLIST_TILE=build/tile_labeler/6_final.v NETLIST_TOP=build/region_extractor/6_final.v
+	scripts/own_check.sh scan-tile $(MAKE) --no-print-directory scan-tile
+	scripts/own_check.sh scan-top $(MAKE) --no-print-directory scan-top

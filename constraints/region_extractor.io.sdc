@@ -77,8 +77,11 @@ if {$shift} {
   set_input_delay {*}$apb -max $apb_quarter [get_ports prst_n]
   set_input_delay {*}$apb -min 0.0 [get_ports prst_n]
 } else {
-  set_input_delay {*}$core 0.0 [get_ports rst_n]
-  set_input_delay {*}$apb 0.0 [get_ports prst_n]
+  # The resets count from the clock edge itself, not from a register, because
+  # their bound below leaves clock latency out and a reference register's
+  # latency would come off it.
+  set_input_delay -clock clk 0.0 [get_ports rst_n]
+  set_input_delay -clock pclk 0.0 [get_ports prst_n]
   # Asynchronous assertion of the core reset, bounded by one core period
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
   # No hold check on an asynchronously asserted reset

@@ -14,13 +14,37 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.flow.sdc
 
+# SRAMs closed on Metal1 to Metal4
+# The SRAM abstracts leave gaps between their Metal2 to Metal4 obstructions,
+# and the router took them, then shorted on the Metal4 supply pins over
+# u_feat_hi without converging. Each SRAM gets a full blockage on those
+# layers. The one on Metal2, the pins' layer, is held 1 um inside the SRAM
+# so that the pins stay reachable.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {layer inset} {Metal1 0.0 Metal2 1.0 Metal3 0.0 Metal4 0.0} {
+    set inset [ord::microns_to_dbu $inset]
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
 # Layers and capacity
-# Metal2 and Metal3 carry the SRAM pin escapes and most local wiring, so
-# they keep more spare tracks than the upper layers.
+# Metal2 keeps a third of its tracks for pin access. Metal3 and the layers
+# above keep almost all of theirs, because every net between the south pins
+# under the SRAM column and the logic column crosses the 113 um port band at
+# the column's east end (x 770 to 813 um), and with Metal3 at 0.5 that band
+# overflowed on Metal3 and Metal5.
 set_routing_layers -signal Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # Global route
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
@@ -44,7 +68,9 @@ puts [format "route: global route, slow corner setup %.3f ns, fast corner hold %
   [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
 # Antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Diodes only. Jumpers would lift wires onto Metal5 and TopMetal1 over the
+# SRAM column, among the macro grid's straps and vias.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 check_placement -verbose
 
 # Fill before detailed routing
@@ -52,6 +78,19 @@ check_placement -verbose
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+write_db build/$level/5_1_grt.odb
+
+# TopMetal1 tracks at its real pitch
+# The kit gives TopMetal1 tracks 2.28 um apart, but its width and spacing
+# are both 1.64 um, so wires on neighbouring tracks always break spacing.
+# The SRAM column leaves TopMetal1 as the only upright layer for the nets
+# that cross it, and with the kit's tracks the router stopped at over 400
+# spacing faults there. Global routing keeps the kit's tracks, since at
+# 3.28 um most of its cells on TopMetal1 had no capacity left and it
+# overflowed on Metal5 instead.
+set top_layer [$tech findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $top_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # Detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze build/$level/5_maze.log \
@@ -63,7 +102,7 @@ detailed_route -output_drc $reports/5_route_drc.rpt -output_maze build/$level/5_
 set rounds 0
 while {[check_antennas -report_file $reports/5_antennas.rpt] > 0 && $rounds < 3} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5
+  repair_antennas sg13g2_antennanp -iterations 5 -diode_only
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/5_route_drc.rpt -output_maze build/$level/5_maze.log \

@@ -119,6 +119,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Channel keep-outs
+# Global placement filled the 30 um channels with APB and seam cells, and
+# their wires then had to cross the partitions, where the top has no tracks.
+# The channels carry only wires, except 40 um at the die edge for the port
+# buffers of the APB and scan pins.
+set channel_west [expr {$west + $tile_width}]
+set channel_east $east
+create_blockage -region [list $channel_west $spine_top $channel_east [expr {$height - $margin_y - 40.0}]]
+create_blockage -region [list $channel_west [expr {$margin_y + 40.0}] $channel_east $spine_bottom]
+
 # Pins
 # Pixel stream and core clock on the west end of the spine, records on the
 # east end, APB down the channel between the north partitions and scan up

@@ -1,0 +1,160 @@
+# region_extractor partition-edge diodes, global route, repair, antennas, fill and detailed route
+
+source flow/libs.tcl
+read_db build/$level/4_cts.odb
+keep_plan_flops
+source $kit/setRC.tcl
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set reports build/$level/reports
+file mkdir $reports
+
+set_max_fanout 8 [current_design]
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold}]
+
+# Constraints on the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/$level.flow.sdc
+
+# Diodes at the partition edges
+# The partition's abstract carries no antenna values, so neither the router
+# nor check_antennas sees the gates behind its inputs or the long wires from
+# its outputs. Each partition input gets a diode beside its pin, and each
+# gate that a partition output drives gets one beside that gate.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc place_diode {net x y} {
+  global block diode diode_count
+  set cell [odb::dbInst_create $block $diode partition_diode_[incr diode_count]]
+  [$cell findITerm A] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(ABSTRACTS)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      # Just outside the partition edge that holds the pin
+      lassign [$pin getAvgXY] found x y
+      set gap [ord::microns_to_dbu 4]
+      set y [expr {abs($y - [$box yMin]) < abs($y - [$box yMax]) ? [$box yMin] - $gap : [$box yMax] + $gap}]
+      place_diode $net $x $y
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          place_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "route: $diode_count diodes at the partition edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Layers and capacity
+# Metal2 and Metal3 carry the pin escapes and most local wiring, so they keep
+# more spare tracks than the upper layers. TopMetal2 carries power only.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Global route
+# Overflow stops the stage here. The placement is kept for the congestion
+# report's markers, which name the nets and the gcells.
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose} error]} {
+  write_db build/$level/5_global_failed.odb
+  error $error
+}
+estimate_parasitics -global_routing
+puts [format "route: global route, slow corner setup %.3f ns, fast corner hold %.3f ns before repair" \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.08
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $reports/5_global_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/5_global_hold_fast.rpt
+foreach corner $corners {
+  puts [format "route: global route, %s corner setup %.3f ns (TNS %.3f), hold %.3f ns" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min]]
+}
+write_db build/$level/5_global.odb
+
+# Gate before detailed routing
+# Detailed routing takes most of an hour here, so it only starts on a
+# global route whose timing is nearly met.
+set setup [worst_slack -corner slow -max]
+set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+if {$setup < -0.2e-9 || $hold < -0.05e-9} {
+  error "route: timing too far off for detailed routing, see $reports/5_global_*.rpt"
+}
+
+# Antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Fill before detailed routing
+# Plain fill only, because IHP's decap cells break M1.b.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Detailed route
+file delete -force $reports/5_route_drc.rpt
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze build/$level/5_maze.log \
+  -droute_end_iter 64 -or_seed 1 -verbose 1
+
+# Antennas left after detailed routing
+# A diode needs room, so the fill comes out around each repair and goes back
+# before the router runs again.
+set rounds 0
+while {[check_antennas -report_file $reports/5_antennas.rpt] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $reports/5_route_drc.rpt -output_maze build/$level/5_maze.log \
+    -droute_end_iter 64 -or_seed 1 -verbose 1
+  incr rounds
+}
+global_connect
+
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set channel [open $reports/5_route_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "route: $violations DRC violations, [check_antennas -report_file $reports/5_antennas.rpt] antenna violations after $rounds repair rounds"
+report_design_area
+
+write_db build/$level/5_route.odb

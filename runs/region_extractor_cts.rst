@@ -1,0 +1,131 @@
+=========================================
+region_extractor: clock trees (4_cts.odb)
+=========================================
+
+The top's trees are built by ``flow/top_cts.tcl`` on the placed top
+(2,815.68 x 2,751.84 um, four partitions of 1,372.80 x 1,005.48 um). ``clk``
+reaches 1,026 registers directly, 443 clock gates with about 7,800 registers
+behind them, the four partitions and the four SRAMs. ``pclk`` reaches 389
+registers. Leaf clusters hold 8 sinks at most, because IHP's Liberty allows a
+fanout of 8 on clock nets too.
+
+Every figure below rests on the partition's abstract, so it is an estimate.
+The views written from the placed partition give ``clk`` an insertion delay
+of 3.536 ns at the slow corner and a pin capacitance of 1.37 pF, both from
+the partition's unbuffered clock net, and their arcs were written with ideal
+clocks.
+
+Partitions on the tree builder's macro tree
+===========================================
+
+The first trial left the partitions on ``clk``. The tree builder puts every
+macro and every clock gate on one macro tree and then delays each gated
+branch until it matches the partitions' insertion delay::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 447 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 1026 sinks.
+   [INFO CTS-0036]  inserted 668 delay buffers
+
+The delay buffers are ``sg13g2_buf_16`` (0.1 ns each), in 39 chains, one of
+them 42 long ahead of ``clkbuf_regs_0_clk``. The top's registers came out at
+6.54 ns at the slow corner.
+
+Fix
+---
+
+The partitions' and the SRAMs' clock pins are now taken off ``clk`` before
+the tree is built. The partitions get a branch of their own (a repeater
+line from the port to the centre of the four pins, then a buffer beside each
+pin), and delay cells (``sg13g2_dlygate4sd3_1``, 0.55 ns at the slow corner)
+go at the root of whichever side is early, until the mean arrival at the
+top's registers is within 0.3 ns of the partitions' pin arrival plus their
+insertion delay. The tree builder still balances gated against ungated
+registers on its own (125 to 153 delay buffers).
+
+A root buffer every 100 um gave 14 buffer levels across the spine. At 200 um
+the top's registers arrive 0.5 ns earlier.
+
+With the placement views the balance then needs 2.3 ns at the root of the
+register tree, and the repair after the tree did not converge::
+
+   cts: before balancing, slow corner, clk at the top's registers 3.262 ns, inside the partitions 5.530 ns
+   cts: after 4 delay cells, slow corner, clk at the top's registers 5.593 ns, inside the partitions 5.519 ns
+   [INFO RSZ-0094] Found 8164 endpoints with setup violations.
+          0* | ... |   -3.132 |     -190.5 |    -7431.2 |   8164 | u_apb/u_readback_cdc/_24_/SCE
+
+Most of those endpoints are reset pins. The flow constraints bound
+``rst_n`` and ``prst_n`` by ``set_max_delay 10 -ignore_clock_latency``, but
+their input delay counts from a reference register (``at_mean_arrival``),
+whose clock arrival is then part of the data arrival. Every nanosecond of
+``clk`` latency comes off the 10 ns bound of the reset trees. ``scan_en``
+and ``test_mode`` count against ``clk`` and reach the ``pclk`` registers, so
+they lose the difference between the two trees. That run was stopped.
+
+Trial on estimated routed views
+===============================
+
+To carry on while the partition is routed, one trial used copies of the
+views with the insertion delay that the partition's own tree gives (mean
+register arrival 2.245 ns slow and 1.063 ns fast) and a pin capacitance of
+20 fF. The arcs stayed as written, with ideal clocks. ``pclk`` now also gets
+delay cells at its root, up to ``clk``'s mean arrival, so that ``scan_en``
+and ``test_mode`` into the ``pclk`` registers see two equal trees::
+
+   cts: before balancing, slow corner, clk at the top's registers 3.262 ns, inside the partitions 3.842 ns
+   cts: after 1 delay cells, slow corner, clk at the top's registers 3.915 ns, inside the partitions 3.832 ns
+   cts: pclk root after 3 delay cells, registers at 3.854 ns against clk's 3.915 ns at the slow corner
+   cts: u_union_find/u_uf_bank0/u_macro on clknet_2_1_1_clk_regs, 0.426 ns ahead of its 367 registers at the fast corner
+   cts: u_reducer/u_rec_lo/u_macro on clknet_4_9_0_clk_regs, 0.404 ns ahead of its 70 registers at the fast corner
+   cts: slow corner setup -0.825 ns, hold 0.088 ns
+   cts: fast corner setup 1.953 ns, hold 0.077 ns
+
+The setup that is left is ``test_mode`` and ``rst_n`` into the partitions'
+``rst_n`` (a setup time of 3.35 ns in the placement view) and ``rst_n`` into
+the reset pins of the union-find queues and seam store (-0.51 ns). Hold
+repair added 3,909 buffers, mostly on the partition outputs, whose
+clock-to-output in the placement view leaves out the partition's own
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - views
+     - tree delay buffers
+     - balance delay cells (clk, pclk)
+     - clk mean latency, slow (ns)
+     - slow setup after repair (ns)
+     - fast hold after repair (ns)
+   * - partitions on the macro tree
+     - placement
+     - 668
+     - none
+     - 6.54
+     - not run
+     - not run
+   * - own branch, buffer every 200 um
+     - placement
+     - 125
+     - 4, 0
+     - 5.59
+     - -3.13 before repair, stopped
+     - not run
+   * - own branch, pclk balanced
+     - estimated routed
+     - 125
+     - 1, 3
+     - 3.96
+     - -0.825
+     - +0.077
+
+Skew at the slow corner was 0.65 ns on ``clk`` (3.65 to 4.30 ns) and 0.30 ns
+on ``pclk``, and 0.43 and 0.23 ns at the fast corner.
+
+Open
+====
+
+The stage has not run on routed views of the partition, which will change
+every figure above. The reset bound needs its input delay without the
+reference register (plain ``-clock clk``), since it ignores clock latency;
+that is for the constraints. The hold buffers on the partition outputs will
+go away once the views carry the partition's latency.

@@ -1,0 +1,115 @@
+======================================================
+region_extractor: global route overflow in the channels
+======================================================
+
+``flow/top_route.tcl`` was run on the clock-tree trial with estimated
+partition views (see ``region_extractor_cts.rst``). It first put 1,304
+``sg13g2_antennanp`` diodes at the partition edges, one beside each
+partition input and one beside each gate that a partition output drives,
+then routed globally on Metal2 to TopMetal1 with the adjustments of the
+partition (0.65 on Metal2, 0.5 on Metal3, 0.15 above)::
+
+   route: 1304 diodes at the partition edges
+   Metal2     Vertical       542546        178383          67.12%
+   Metal3     Horizontal     653209        312812          52.11%
+   Metal4     Vertical       545362        437321          19.81%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_seam\/_4654_
+
+The router was still removing overflow after two rounds of 30 iterations
+(35 minutes) and was stopped. A second session with 5 iterations and
+``-allow_congestion`` gave the markers for the diagnosis::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Cause
+=====
+
+The congestion report holds 12,417 overflowing gcells. All but a few
+hundred have a capacity of 0, so they lie over the partitions, whose
+abstracts block every routing layer. They form two fans, 1,000 um wide,
+around the 29.76 um channels between the partitions of each row, and the
+channels themselves are full (orange in the map below). The spine has only
+small spots at the ends of the record table.
+
+.. image:: region_extractor_congestion.png
+   :width: 400
+
+Global placement had filled the channels with logic: 803 cells, of which
+311 are ``u_apb`` in the north channel and 220 are ``u_seam`` in the south
+one, with the seam unit's gated clock trees. Each of those cells needs
+wires along the channel to the spine, and a 30 um channel has about 60
+tracks on each vertical layer, of which the adjustments leave well under
+half on Metal2. What doesn't fit goes over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - overflowing gcells
+   * - over the north partitions
+     - 7,632
+   * - over the south partitions
+     - 4,236
+   * - in the channels
+     - 142
+   * - in the spine
+     - 407
+
+Fix
+===
+
+The fault lies in the floorplan and placement stages, which are not part of
+the back end: the channels keep rows (the floorplan says so, for the APB and
+scan logic), and nothing keeps other logic out of them. The channels must
+carry wires only. Cutting the rows there, or a hard placement blockage over
+each channel, puts the APB logic at the north end of the spine under its
+pins, and the seam unit back in the middle of the spine. The APB and scan
+wires then use the channels' vertical tracks alone.
+
+Check of the fix
+================
+
+The fix was tried on a scratch copy of the floorplan, with a hard placement
+blockage over each channel except the 40 um at the die edge, where the APB
+and scan port buffers stand under their pins. Global placement and
+``flow/place.tcl`` then ran as they are, and the placed top (before the
+clock tree) was routed globally with 10 iterations and
+``-allow_congestion``::
+
+   place: slow corner WNS 0.620 ns, TNS 0.000 ns
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - cells in the channels
+     - overflowing gcells
+     - over the partitions
+     - in the spine
+   * - rows in the channels
+     - 803
+     - 12,417
+     - 11,868
+     - 407
+   * - channels blocked, 40 um ends kept
+     - 87
+     - 179
+     - 5
+     - 174
+
+The two rows are not quite alike: the first is the clock-tree trial with its
+3,909 hold buffers after 5 iterations, the second the placed top after 10.
+What is left lies in the 40 um bands between the record table and the
+partitions (x 2,000 to 2,400 um), where the reducer's wires reach the
+macros' pins, and around the parent banks.
+
+Not checked
+===========
+
+The fix belongs to the floorplan script and has not been made there, so no
+global route of the top is free of overflow yet. Detailed routing, antenna
+repair, fill and the final stage have not run. The route stage now stops on
+overflow and keeps its placement (``5_global_failed.odb``) with the
+congestion report.
