@@ -67,8 +67,60 @@ top, without the partitions.
      - 810,572 (synthesized)
      - 2,815.68 x 2,751.84 um, aspect 1.02
 
+   * - 9e43cea
+     - tile_labeler
+     - placed
+     - +0.830
+     - 0
+     - +0.431
+     - not run
+     - not run
+     - 12,797
+     - 226,649 (synthesized)
+     - port band 160 um under the SRAM column
+   * - 645b2f8, route stage of d60ab5c
+     - tile_labeler
+     - detailed route (trial)
+     - +0.126 (global route)
+     - not read
+     - +0.052 (global route)
+     - 0
+     - 10 and falling when read
+     - not read
+     - not read
+     - on the earlier 1,276.80 x 1,081.08 um outline, from its clock-tree database
+   * - d60ab5c
+     - region_extractor
+     - clock tree (trial)
+     - -0.825
+     - not read
+     - +0.077
+     - 12,417 gcells
+     - not run
+     - 47,198 instances
+     - not read
+     - estimated partition views; channels filled by placement
+   * - d60ab5c
+     - region_extractor
+     - placed
+     - +0.580
+     - 0
+     - +0.431
+     - not run
+     - not run
+     - 29,852 (synthesized)
+     - 810,572 (synthesized)
+     - channels kept for wires
+
 Records
 =======
 
 * ``tile_labeler_cts.rst``: the SRAM clock pins on the register tree, and the
   hold repair that followed.
+* ``tile_labeler_route.rst``: global-route overflow where the port band meets
+  the logic column, and the layer adjustments that removed it.
+* ``region_extractor_cts.rst``: the partitions taken off the tree builder's
+  macro tree, and the balance against the partitions' insertion delay.
+* ``region_extractor_route.rst``: global-route overflow over the partitions,
+  caused by cells in the 30 um channels.
+* ``region_extractor_final.rst``: streaming the top's GDS and the via check.

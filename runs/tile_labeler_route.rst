@@ -131,4 +131,18 @@ tracks with 3.28 um ones just before detailed routing.
    * - kept: as try 3, TopMetal1 at 3.28 um for detailed routing
      - 724
      - 42
-     - see below
+     - 10 after 19 passes, still running
+
+The kept run converged quickly to a few dozen faults and then slowly. After
+19 passes it had 10 shorts left on Metal4, Metal5 and TopMetal1, and their
+places were not yet read, because the router writes its report only when
+it ends::
+
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0200] Skipping iteration 14
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 10.
+
+Still unchecked: the end of this detailed route, antenna repair after it,
+and everything downstream of ``5_route.odb`` (final database, GDS, views and
+sign-off).

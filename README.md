@@ -19,41 +19,54 @@ the memory release withdrew the 1024x64 shape of the original plan.
 
 ## Status
 
-Not signed off. The RTL, reference model and both testbenches are complete and
-pass; both levels are placed on the designed floorplan and meet timing there.
-Clock trees, routing, GDS and the whole sign-off run are in progress (see Open
-items). No figure below comes from a routed database unless it says so.
+Not signed off. The RTL, the reference model and both testbenches are complete
+and pass at both levels, with coverage and mutants over their bars. Both levels
+are placed on the designed floorplan and meet timing there with ideal clocks.
+The back-end stages (clock tree, routing, GDS, views) exist as scripts but no
+level has been routed clean on its current floorplan, so the whole sign-off has
+not run; see Open items. The RTL is not frozen.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C | partition placed WNS +0.198 ns, top +0.705 ns, TNS 0 (ideal clocks, 5% derate, 0.3 ns uncertainty) | placement runs at dfd3dcf |
+| core clock 100 MHz at slow 1.08 V 125 C | placed WNS partition +0.830 ns, top +0.580 ns, TNS 0 (ideal clocks, 5% derate, 0.3 ns uncertainty); hold at the fast corner +0.431 ns at both levels | placement runs at 9e43cea (partition) and d60ab5c (top) |
 | patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16; 2,360 and 2,336 at 4 and 8 | top testbench on RTL, `make bench-depths` at 5757bc4 |
 | tile interval at most 2,560 cycles | 2,144 | partition testbench `comb` at 5757bc4 |
 | pixel read latency 3 cycles (at most 4) | 3 | partition testbench `readback` at 5757bc4 |
 | partition outline rectangular, 52% utilization | 1,372.80 x 1,005.48 um, 52.4% at floorplan, 57% placed | `make outlines` at 54387c1 |
 | top outline near-square, channels at most 30 um | 2,815.68 x 2,751.84 um (aspect 1.02), channels 29.76 um | `make outlines` at 54387c1 |
 | partition size (estimate 14,000 placed cells) | 12,797 placed cells, 9,007 synthesized (8,114 without ABC's buffers) | placement run at dfd3dcf |
-| top own size (estimate 16,000 placed cells) | 29,852 synthesized (26,847 without ABC's buffers), over the estimate | synthesis at dfd3dcf |
+| top own size (estimate 16,000 placed cells) | 29,852 synthesized (26,847 without ABC's buffers), nearly twice the estimate | synthesis at dfd3dcf |
 | coverage 90% of lines and branches | partition 100/100%, top 99.5/99.5% | `signoff --only coverage,mutants` at 5757bc4 |
 | mutants 26 of 30, 14 of 20 in control logic | partition 28/30 and 20/20, top 29/30 and 18/20 | same |
-| scan shift 25 MHz, full scan, clock gating | 2 chains of 1,254 or 1,255 flops per partition; top chains 8, 9 on clk, 10 on pclk; 445 clock gates at the top, 60 per partition | placement runs |
-| static IR drop 3% per rail | not measured yet | |
-| DRC and LVS clean | not run yet | |
+| constraints held to the limits before routing | `signoff --early` SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing at both levels | at d60ab5c |
+| scan shift 25 MHz, full scan, clock gating | 2 chains per partition (2,509 scan flops), top chains 8 and 9 on clk and 10 on pclk (9,181 scan flops), 60 clock gates per partition and 445 at the top | placement runs |
+| static IR drop 3% per rail | not measured | |
+| DRC and LVS clean | not run | |
 
 ## Open items
 
-- Clock trees, routing, GDS and the hand-off views of both levels are being built;
-  the whole sign-off (`make signoff`) has not run yet, so timing with a real clock
-  tree and parasitics, power, IR drop, DRC, LVS, equivalence and gate-level
-  simulation are unmeasured.
-- The top's own logic is about 30,000 cells against the plan's 16,000, mostly the
-  seam stores (about 3,400 flops) and the reducer. The spine grew from 450 um to
-  703 um, and the partition outline was widened to keep the top near-square.
-- Two mutants survive at the top and two at the partition; each is explained in
-  the testbench notes (a root-cache hit that only changes timing, an extra flush
-  beat that the top's reducer discards, `edge_bank` between transfers, an idle
-  SRAM enable).
-- The RTL is not frozen yet.
+- Routing. The partition's detailed-routing trial ran on its earlier outline
+  (1,276.80 x 1,081.08 um) and had not reached zero violations when this
+  README was written. On the current outline the partition has been placed
+  but not routed. The top's first global route overflowed (12,417 gcells over
+  the partitions, because placement had filled the 30 um channels); the
+  channels are now keep-outs and the top has been placed again (WNS +0.580
+  ns) but not routed. A scratch trial of the same fix left 179 overflowing
+  gcells beside the record table.
+- The top's clock tree needs the partition's routed views: on the placement
+  views the partition's insertion delay is 3.5 ns and the balance does not
+  converge (see `runs/region_extractor_cts.rst`).
+- The whole sign-off of both levels, the hand-off views, and the own checks
+  that need a routed database (flat timing, IR share, scan shift and the reset
+  check on the final netlists) have not run. They stand in `signoff/pending`.
+- The top's own logic is about 30,000 cells against the plan's 16,000, mostly
+  the seam stores (about 3,400 flops) and the reducer. The spine grew from
+  450 um to 703 um, and the partition outline was widened to keep the top
+  near-square. This is a change of the plan that still needs its review.
+- Two mutants survive at the top and two at the partition. Each is explained
+  in the testbench notes: a root-cache hit that only changes timing, an extra
+  flush beat that the top's reducer discards, `edge_bank` between transfers,
+  and an idle SRAM enable.
 
 ## Using the repository
 
