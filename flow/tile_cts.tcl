@@ -12,9 +12,10 @@ set_max_fanout 8 [current_design]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2}]
 
 # SRAM clock pins off the tree
-# The tree builder would give the four SRAMs a macro tree of their own and
-# clock them well before the registers at their pins, so they are taken off
-# now and joined to those registers' branch once the tree stands.
+# The tree builder would put the four SRAMs on its macro tree with the 60
+# clock gates, where their arrival has nothing to do with the registers at
+# their pins, so they are taken off now and joined to those registers'
+# branch once the tree stands.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clocks {}
 foreach pin [$clock_net getITerms] {

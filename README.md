@@ -53,6 +53,13 @@ not run; see Open items. The RTL is not frozen.
   channels are now keep-outs and the top has been placed again (WNS +0.580
   ns) but not routed. A scratch trial of the same fix left 179 overflowing
   gcells beside the record table.
+- Known next fixes for routing: the kit copy's TopMetal1 track pitch (2.28 um)
+  is below the layer's width plus spacing, so the route stage replaces those
+  tracks; the pixel and read-back pins under the SRAM column could move east
+  of it; `top-floorplan` should take the routed partition views (`tile-views`)
+  instead of the placement views, since both write the same files (`make
+  signoff` orders them by hand for now); the reset tree of the partition had
+  only +0.25 ns of recovery slack after the clock tree.
 - The top's clock tree needs the partition's routed views: on the placement
   views the partition's insertion delay is 3.5 ns and the balance does not
   converge (see `runs/region_extractor_cts.rst`).
