@@ -144,3 +144,15 @@ planned, and their results are kept in ``runs/``.
      - No logic on ``rec_ready``, only a buffer tree to the enables of the
        two-entry output stage.
      - sign-off timing of the ``rec_ready`` path at the slow corner
+
+Changes not yet reviewed
+========================
+
+The trial placement changed the floorplan of the plan: the spine grew from
+450 um to 703 um because the top's own logic came out at about 30,000 cells
+instead of 16,000, the partition outline became 1,372.80 x 1,005.48 um to
+keep the top near-square, and the channels between the partitions became
+placement keep-outs. These changes touch the top's area, the wire lengths
+along the spine and the partition's port band, and they have not had the
+review that the plan had. The trial figures are given in the specification,
+section Trial figures and the corrected plan.

@@ -663,6 +663,59 @@ Counted from the units without ABC's buffers, a partition may land nearer
 if the design is still off after the depth is set, the planned size and the
 outline are corrected.
 
+Trial figures and the corrected plan
+====================================
+
+The first synthesis and placement of both levels put the partition close to
+its estimate and the top far above it, so the plan above is corrected here.
+These figures come from the placement runs listed in the run table of the
+repository and are not final.
+
+.. list-table:: Trial figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - plan
+     - trial
+   * - partition, synthesized cells (without ABC's buffers)
+     - about 7,000 logic cells
+     - 9,007 (8,114)
+   * - partition, placed cells at UF_QUEUE_DEPTH 16
+     - 14,000
+     - 12,797
+   * - top own logic, synthesized cells (without ABC's buffers)
+     - 16,000 placed
+     - 29,852 (26,847)
+   * - top own flip-flops
+     - not estimated
+     - 9,192, of which the seam stores and FIFOs hold about 3,400
+   * - partition outline
+     - 1,300 x 1,100 um
+     - 1,372.80 x 1,005.48 um
+   * - spine height
+     - 450 um
+     - 703.08 um
+   * - top outline
+     - 2,630 x 2,650 um
+     - 2,815.68 x 2,751.84 um
+
+UF_QUEUE_DEPTH is set to 16. At depth 8 the partition placed 11,894 cells,
+and the queue adds about 940 cells from 8 to 16, so 16 comes nearest to the
+planned 14,000. The patch interval measured by the top testbench is 2,360,
+2,336 and 2,288 cycles at depths 4, 8 and 16.
+
+The top's own cells need about 0.81 mm\ :sup:`2` after scan replacement, so
+the spine is sized from that area at 60% and grew to 703 um. With the plan's
+1,300 x 1,100 um partition the top would then be 0.89 as wide as it is tall,
+so the partition keeps its 52% utilization but is made wider and lower (width
+1.37 times the height), which brings the top to an aspect of 1.02. The band
+under the partition's SRAM column is 160 um, because at 113 um the pixel and
+read-back wires overflowed where it meets the logic column. The 30 um
+channels between the partitions are placement keep-outs except 40 um at the
+die edge for the port buffers, because cells placed there pushed the top's
+wires over the partitions.
+
 RTL freeze
 ==========
 
