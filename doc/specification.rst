@@ -700,6 +700,27 @@ repository and are not final.
      - 2,630 x 2,650 um
      - 2,815.68 x 2,751.84 um
 
+.. list-table:: Partition synthesis by queue depth
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - UF_QUEUE_DEPTH
+     - cells
+     - without ABC's buffers
+     - ``tl_eqq`` cells
+   * - 4
+     - 7,951
+     - 7,211
+     - 354
+   * - 8
+     - 8,347
+     - 7,547
+     - 750
+   * - 16
+     - 9,007
+     - 8,114
+     - 1,410
+
 UF_QUEUE_DEPTH is set to 16. At depth 8 the partition placed 11,894 cells,
 and the queue adds about 940 cells from 8 to 16, so 16 comes nearest to the
 planned 14,000. The patch interval measured by the top testbench is 2,360,
