@@ -93,8 +93,8 @@ if {$shift} {
 }
 
 # Crossings between clk and pclk
-# Every crossing between the domains' registers goes through a two-flop
-# synchronizer or a held-data toggle handshake. The data must settle within
+# Every crossing between the domains' registers goes through a synchronizer
+# or a held-data toggle handshake. The data must settle within
 # one core period whatever the phase, so the bound ignores clock latency and
 # the hold check is dropped. Ports are left out, so scan_en and test_mode keep
 # their ordinary timing into the pclk flops in both modes.

@@ -400,15 +400,31 @@ Clocks and resets
 
 Every crossing between ``clk`` and ``pclk`` goes through a wrapper: two
 flip-flops for a single bit, or held data with a toggle handshake for a
-word. A crossing is constrained by ``set_max_delay 10 -ignore_clock_latency``
-and ``set_false_path -hold``, never by clock groups.
+word, whose toggles pass three flip-flops. A crossing is constrained by
+``set_max_delay 10 -ignore_clock_latency`` and ``set_false_path -hold``,
+never by clock groups.
 
-``rst_n`` and ``prst_n`` are active low and asserted asynchronously. Each is
-released through one synchronizer in ``rx_rst``, which is bypassed to the raw
-pin in ``test_mode``. The partitions take the top's synchronized ``rst_n``.
-Both halves of every crossing are reset by either reset (``rst_n`` and
-``prst_n`` combined and synchronized into each domain), so a reset of one
-domain alone never leaves a toggle pair out of step.
+``rst_n`` and ``prst_n`` are active low. Each is asserted asynchronously in
+its own domain and released through one synchronizer in ``rx_rst``, which is
+bypassed to the raw pin in ``test_mode``. The partitions take the top's
+synchronized ``rst_n``. Each pin must stay low for at least four ``pclk``
+cycles (80 ns).
+
+Either reset also clears the toggles and synchronizers of every crossing on
+both sides, so that a reset of one domain alone never leaves a toggle pair out
+of step. The other domain's reset must not clear a running flip-flop between
+two clock edges, so it reaches each domain in two steps. A two-flop chain that
+the pin clears at once holds a short pulse, and a second synchronizer reads
+that chain, so the crossing reset is asserted and released at a clock edge of
+the domain it resets, two or three cycles after the pin. The toggles pass
+three flip-flops, so the reset always arrives before a toggle that the far
+side's reset has cleared, and that toggle is never taken as a request. Held
+words (the configuration copy, requests and responses) are reset only with
+their own domain, so an APB reset leaves the core's thresholds as they were
+until the resend after the reset delivers the reset values. ``core_active``
+(STATUS[0] inverted) is the APB side's crossing reset, so STATUS[0] rises two
+or three ``pclk`` cycles after ``rst_n`` falls and falls four or five after it
+rises.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -425,8 +441,9 @@ domain alone never leaves a toggle pair out of step.
        the core is in reset, or when the reset hits them while pending.
    * - ``prst_n`` alone
      - The APB registers and the snapshot registers are reset and PREADY is
-       low during the reset. The core keeps running, and its configuration
-       copy returns to the reset values from the next patch boundary.
+       low during the reset. The core keeps running. Its configuration copy
+       keeps its value until the resend after the reset, and the reset
+       values apply from the next patch boundary after that.
 
 Test
 ====

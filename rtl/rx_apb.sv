@@ -224,7 +224,7 @@ module rx_apb (
     end
   end
 
-  // The core copy falls back to the THRESH default while either domain is in reset
+  // The core copy keeps its value over an APB reset and takes the reset thresholds from the resend
   rx_cdc_handshake #(
     .REQUEST_WIDTH  (16),
     .RESPONSE_WIDTH (1),
@@ -240,6 +240,7 @@ module rx_apb (
     .src_response   (),
     .dst_clk        (clk),
     .dst_rst_n      (cross_core_rst_n),
+    .dst_data_rst_n (core_rst_n),
     .dst_start      (cfg_start_core),
     .dst_request    (cfg_word_core),
     .dst_done       (cfg_start_core),
@@ -263,6 +264,7 @@ module rx_apb (
     .src_response   (snapshot),
     .dst_clk        (clk),
     .dst_rst_n      (cross_core_rst_n),
+    .dst_data_rst_n (core_rst_n),
     .dst_start      (snap_start_core),
     .dst_request    (),
     .dst_done       (snap_done_core),
@@ -283,6 +285,7 @@ module rx_apb (
     .src_response   (readback_word),
     .dst_clk        (clk),
     .dst_rst_n      (cross_core_rst_n),
+    .dst_data_rst_n (core_rst_n),
     .dst_start      (readback_start_core),
     .dst_request    (readback_request_core),
     .dst_done       (readback_done_core),

@@ -2,7 +2,8 @@
 // The source holds its request and flips a toggle. The destination sees the synchronized toggle,
 // captures the request and, when its user is done, holds the response and flips its own toggle back.
 // Each held word is stable from its toggle until the other side has captured it, so the data wires
-// go from register to register with only the capture enable in between.
+// go from register to register with only the capture enable in between. Toggles and their
+// synchronizers take the crossing reset, held words only the reset of their own domain.
 module rx_cdc_handshake #(
   parameter int                        REQUEST_WIDTH  = 1,
   parameter int                        RESPONSE_WIDTH = 1,
@@ -18,6 +19,7 @@ module rx_cdc_handshake #(
   output logic [RESPONSE_WIDTH-1:0]   src_response,
   input  logic                        dst_clk,
   input  logic                        dst_rst_n,
+  input  logic                        dst_data_rst_n,
   output logic                        dst_start,
   output logic [REQUEST_WIDTH-1:0]    dst_request,
   input  logic                        dst_done,
@@ -43,17 +45,23 @@ module rx_cdc_handshake #(
     if (!src_rst_n) begin
       src_alive      <= 1'b0;
       request_toggle <= 1'b0;
-      request_hold   <= '0;
     end else begin
       src_alive <= 1'b1;
       if (src_start & src_idle) begin
         request_toggle <= ~request_toggle;
-        request_hold   <= src_request;
       end
     end
   end
 
-  rx_sync u_ack_sync (
+  always_ff @(posedge src_clk or negedge src_data_rst_n) begin
+    if (!src_data_rst_n) begin
+      request_hold <= '0;
+    end else if (src_start & src_idle) begin
+      request_hold <= src_request;
+    end
+  end
+
+  rx_sync #(.STAGES(3)) u_ack_sync (
     .clk   (src_clk),
     .rst_n (src_rst_n),
     .d     (ack_toggle),
@@ -73,7 +81,7 @@ module rx_cdc_handshake #(
     end
   end
 
-  // The response register keeps its value over a reset of the other domain
+  // Held response
   always_ff @(posedge src_clk or negedge src_data_rst_n) begin
     if (!src_data_rst_n) begin
       src_response <= '0;
@@ -83,7 +91,7 @@ module rx_cdc_handshake #(
   end
 
   // Destination side
-  rx_sync u_request_sync (
+  rx_sync #(.STAGES(3)) u_request_sync (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),
     .d     (request_toggle),
@@ -96,22 +104,25 @@ module rx_cdc_handshake #(
     if (!dst_rst_n) begin
       request_seen <= 1'b0;
       dst_start    <= 1'b0;
-      dst_request  <= REQUEST_RESET;
     end else begin
       request_seen <= request_sync;
       dst_start    <= request_event;
-      if (request_event) begin
-        dst_request <= request_hold;
-      end
+    end
+  end
+
+  always_ff @(posedge dst_clk or negedge dst_data_rst_n) begin
+    if (!dst_data_rst_n) begin
+      dst_request <= REQUEST_RESET;
+    end else if (request_event) begin
+      dst_request <= request_hold;
     end
   end
 
   // A done without a pending request belongs to a request lost in a reset and is dropped
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      dst_pending   <= 1'b0;
-      ack_toggle    <= 1'b0;
-      response_hold <= '0;
+      dst_pending <= 1'b0;
+      ack_toggle  <= 1'b0;
     end else begin
       if (request_event) begin
         dst_pending <= 1'b1;
@@ -119,9 +130,16 @@ module rx_cdc_handshake #(
         dst_pending <= 1'b0;
       end
       if (dst_done & dst_pending) begin
-        ack_toggle    <= ~ack_toggle;
-        response_hold <= dst_response;
+        ack_toggle <= ~ack_toggle;
       end
+    end
+  end
+
+  always_ff @(posedge dst_clk or negedge dst_data_rst_n) begin
+    if (!dst_data_rst_n) begin
+      response_hold <= '0;
+    end else if (dst_done & dst_pending) begin
+      response_hold <= dst_response;
     end
   end
 

@@ -15,12 +15,14 @@ module rx_rst (
   logic both_rst_n;
   logic core_sync_n;
   logic apb_sync_n;
+  logic apb_seen_n;
+  logic core_seen_n;
   logic cross_core_sync_n;
   logic cross_apb_sync_n;
 
-  // Either reset clears both halves of every crossing
   assign both_rst_n = rst_n & prst_n;
 
+  // Own resets, asserted at once and released through a synchronizer
   rx_sync u_core_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -35,27 +37,42 @@ module rx_rst (
     .q     (apb_sync_n)
   );
 
+  // Crossing resets
+  // Either reset clears both halves of every crossing, but the other domain's reset must reach
+  // running logic only at a clock edge. It is caught by a chain that it clears at once, so that a
+  // short pulse is not lost, and that chain is read through a second synchronizer. The handshake
+  // toggles take three stages, one more than this path, so a toggle cleared by the reset on the far
+  // side is never seen as a request.
+  rx_sync u_apb_catch_sync (
+    .clk   (clk),
+    .rst_n (prst_n),
+    .d     (1'b1),
+    .q     (apb_seen_n)
+  );
+
   rx_sync u_cross_core_sync (
     .clk   (clk),
-    .rst_n (both_rst_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (apb_seen_n),
     .q     (cross_core_sync_n)
+  );
+
+  rx_sync u_core_catch_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_seen_n)
   );
 
   rx_sync u_cross_apb_sync (
     .clk   (pclk),
-    .rst_n (both_rst_n),
-    .d     (1'b1),
+    .rst_n (prst_n),
+    .d     (core_seen_n),
     .q     (cross_apb_sync_n)
   );
 
-  // Core reset state seen from the APB side, cleared at once by rst_n
-  rx_sync u_core_active_sync (
-    .clk   (pclk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (core_active)
-  );
+  // Core reset state seen from the APB side
+  assign core_active = cross_apb_sync_n;
 
   // Test mode bypass to the pins
   assign core_rst_n       = test_mode ? rst_n : core_sync_n;
