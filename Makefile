@@ -48,10 +48,9 @@ include flow/backend.mk
 include flow/top_backend.mk
 
 # Every level from a clean checkout to GDS, then signoff and the own checks.
-# The top is placed on the partition's placement views, then the routed views
-# replace them and the top's clock tree and routing are redone on those.
+# The top starts from the partition's routed views. The partition's GDS must
+# exist when make reads top_backend.mk, so the top runs in a second make.
 signoff:
-	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final
 	status=0; \

@@ -45,8 +45,8 @@ tile-final: tile-route
 # Views for the top, one corner per session
 TILE_VIEWS_INPUTS = $(TILE)/final.stamp flow/libs.tcl flow/tile_views.tcl $(TILE_SDC)
 tile-views: tile-final
-	@if flow/stamp.sh check $(TILE)/views.stamp $(TILE_VIEWS_INPUTS); then echo "tile-views: unchanged"; else \
+	@if flow/stamp.sh check $(TILE)/views.stamp $(TILE_VIEWS_INPUTS) $(TOP_VIEWS) 2>/dev/null; then echo "tile-views: unchanged"; else \
 	  for corner in slow typical fast; do \
 	    CORNERS=$$corner $(call session,$(TILE)/views_$$corner.log,flow/tile_views.tcl); \
 	  done && \
-	  flow/stamp.sh write $(TILE)/views.stamp $(TILE_VIEWS_INPUTS); fi
+	  flow/stamp.sh write $(TILE)/views.stamp $(TILE_VIEWS_INPUTS) $(TOP_VIEWS); fi

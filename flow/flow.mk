@@ -13,6 +13,15 @@ export QT_QPA_PLATFORM := offscreen
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := TopMetal1
 
+# The top reads the partition's views in $(TILE)/views: the routed ones, or
+# for an early top with BLOCK_VIEWS = abstract, those of the placed partition.
+# Both stages count the views' content in their stamps, and so does every
+# top stage, so a switch redoes the top from its floorplan.
+BLOCK_VIEWS ?= routed
+TOP_VIEWS := $(TILE)/views/tile_labeler.lef \
+             $(foreach corner,slow typical fast,$(TILE)/views/tile_labeler_$(corner).lib)
+TOP_VIEWS_STAGE := $(if $(filter abstract,$(BLOCK_VIEWS)),tile-abstract,tile-views)
+
 TILE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TILE_RTL := rtl/rx_pkg.sv $(sort $(wildcard rtl/tl_*.sv)) rtl/tile_labeler.sv $(wildcard rtl/sram_*.sv)
@@ -64,6 +73,7 @@ tile-%: export LEVEL := tile_labeler
 tile-%: export MACROS := $(TILE_MACROS)
 tile-%: export SCAN_CONFIG := tile_dft.tcl
 tile-%: export PLACE_DENSITY := 0.55
+tile-%: export ABSTRACTS :=
 
 TILE_FLOORPLAN_INPUTS = $(TILE)/synth.stamp flow/libs.tcl flow/synth_odb.tcl flow/tile_scan.tcl flow/tile_dft.tcl \
                         flow/tile_floorplan.tcl flow/macro_check.tcl
@@ -92,14 +102,14 @@ tile-place: tile-global
 	  grep 'place:' $(TILE)/3_place.log && \
 	  flow/stamp.sh write $(TILE)/place.stamp $(TILE_PLACE_INPUTS); fi
 
-# Abstract for the top, one corner per session
+# Placement views for an early top, one corner per session
 TILE_ABSTRACT_INPUTS = $(TILE)/place.stamp flow/libs.tcl flow/tile_abstract.tcl
 tile-abstract: tile-place
-	@if flow/stamp.sh check $(TILE)/abstract.stamp $(TILE_ABSTRACT_INPUTS); then echo "tile-abstract: unchanged"; else \
+	@if flow/stamp.sh check $(TILE)/abstract.stamp $(TILE_ABSTRACT_INPUTS) $(TOP_VIEWS) 2>/dev/null; then echo "tile-abstract: unchanged"; else \
 	  for corner in slow typical fast; do \
 	    CORNERS=$$corner $(call session,$(TILE)/abstract_$$corner.log,flow/tile_abstract.tcl); \
 	  done && \
-	  flow/stamp.sh write $(TILE)/abstract.stamp $(TILE_ABSTRACT_INPUTS); fi
+	  flow/stamp.sh write $(TILE)/abstract.stamp $(TILE_ABSTRACT_INPUTS) $(TOP_VIEWS); fi
 
 # Floorplan and scan check, on the globally placed partition
 tile-check: tile-global
@@ -127,9 +137,9 @@ top-%: export ABSTRACTS := tile_labeler
 top-%: export SCAN_CONFIG := top_dft.tcl
 top-%: export PLACE_DENSITY := 0.60
 
-TOP_FLOORPLAN_INPUTS = $(TOP)/synth.stamp $(TILE)/abstract.stamp flow/libs.tcl flow/synth_odb.tcl flow/top_scan.tcl flow/top_dft.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP)/synth.stamp $(TOP_VIEWS) flow/libs.tcl flow/synth_odb.tcl flow/top_scan.tcl flow/top_dft.tcl \
                        flow/top_floorplan.tcl flow/macro_check.tcl
-top-floorplan: top-synth tile-abstract
+top-floorplan: top-synth $(TOP_VIEWS_STAGE)
 	@if flow/stamp.sh check $(TOP)/floorplan.stamp $(TOP_FLOORPLAN_INPUTS); then echo "top-floorplan: unchanged"; else \
 	  $(call session,$(TOP)/1_synth.log,flow/synth_odb.tcl) && \
 	  $(call session,$(TOP)/2_scan.log,flow/top_scan.tcl) && \

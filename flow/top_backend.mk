@@ -3,8 +3,6 @@
 
 TOP_SDC := constraints/region_extractor.flow.sdc constraints/region_extractor.clocks.sdc \
            constraints/region_extractor.io.sdc
-TOP_VIEWS := $(TILE)/views/tile_labeler.lef \
-             $(foreach corner,slow typical fast,$(TILE)/views/tile_labeler_$(corner).lib)
 TOP_KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(KIT)/gds/$(macro).gds)
 
 # The partition's GDS joins the stream once the partition is routed. Until
@@ -22,6 +20,7 @@ TOP_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_.*$(if $(TILE_GDS),,|tile_labeler)
 
 TOP_CTS_INPUTS = $(TOP)/place.stamp flow/libs.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_VIEWS)
 top-cts: top-place
+	@if [ "$(BLOCK_VIEWS)" != routed ]; then echo "top-cts: the top's tree needs the partition's routed views"; exit 1; fi
 	@if flow/stamp.sh check $(TOP)/cts.stamp $(TOP_CTS_INPUTS); then echo "top-cts: unchanged"; else \
 	  $(call session,$(TOP)/4_cts.log,flow/top_cts.tcl) && \
 	  $(call unmatched,$(TOP)/4_cts.log) && \
