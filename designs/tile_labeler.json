@@ -39,7 +39,8 @@
       "+test=readback",
       "+test=throttle",
       "+test=reset",
-      "+test=framing"
+      "+test=framing",
+      "+test=readback_busy"
     ]
   },
   "spec": "doc/specification.rst",

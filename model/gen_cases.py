@@ -429,9 +429,21 @@ def basic():
 
 
 def reset():
-    # Not the reset threshold, so a configuration lost to a core reset shows
+    """Not the reset threshold, so a configuration lost to a core reset shows.
+
+    The blobs are drawn for the reset threshold (24, -24) but labeled at (32, -28), so every tile holds
+    pixels that are foreground only at the reset values and a tile labeled with them sends other records.
+    """
     rng = np.random.default_rng(210)
-    return [(good_beats(blob_patch(rng, n).image), 32, -28) for n in (10, 16, 24)]
+    patches = []
+    for n in (10, 16, 24):
+        image = blob_patch(rng, n).image
+        for t in range(4):
+            top, left = tile_window(t)
+            tile = image[top:top + 64, left:left + 64]
+            assert (model.foreground(tile, 32, -28) != model.foreground(tile, 24, -24)).any()
+        patches.append((good_beats(image), 32, -28))
+    return patches
 
 
 def workload():
@@ -666,6 +678,41 @@ def stalled_patches(rng):
     return [heavy, canvas]
 
 
+def seam_skew():
+    """NE, SW and SE start on 250 labels each while NW has a few, so in the next patch those three wait
+    for their labels to come back and NW runs ahead into the two patches after it. Every patch has
+    defects across all seams and the centre, which show any mix of two patches in the seam stores.
+    """
+    rng = np.random.default_rng(211)
+    patches = []
+
+    canvas = Canvas(rng, 128)
+    for base in (0, 64):
+        for band in range(7):
+            canvas.comb(base + 8 * band, base + 8 * band + 6, 0, 127)
+    canvas.image[0:64, 0:64] = background(rng, (64, 64), 20)
+    cross_seams(canvas)
+    for t in (1, 2, 3):
+        top, left = tile_window(t)
+        labels = tile_count(canvas.image[top:top + 64, left:left + 64], 24, -24)
+        canvas.dots(250 - labels, top=top + 56, left=left, height=8, width=64)
+        assert tile_count(canvas.image[top:top + 64, left:left + 64], 24, -24) == 250
+    patches.append(canvas)
+
+    for n in range(4):
+        canvas = blob_patch(rng, 6)
+        cross_seams(canvas)
+        for base in (0, 64):
+            scratch(canvas, base + 12 + 9 * n, 62, 1, 1)
+            scratch(canvas, 62, base + 20 + 7 * n, 1, 1)
+        if n == 0:
+            for t in (1, 2, 3):
+                top, left = tile_window(t)
+                canvas.dots(8, top=top + 2, left=left + 2, height=40, width=40)
+        patches.append(canvas)
+    return [(good_beats(canvas.image), 24, -24) for canvas in patches]
+
+
 def comb():
     rng = np.random.default_rng(209)
     patches = []
@@ -694,6 +741,7 @@ TOP_CASES = {
     "cluster_overflow": cluster_overflow,
     "comb": comb,
     "reset": reset,
+    "seam_skew": seam_skew,
 }
 
 

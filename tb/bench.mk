@@ -16,9 +16,9 @@ BENCH_RTL = $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 BENCH_VERILATOR = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
-BENCH_TILE_RUNS = random r2 comb cluster wrap readback throttle reset framing
+BENCH_TILE_RUNS = random r2 comb cluster wrap readback throttle reset framing readback_busy
 BENCH_TOP_RUNS = basic workload seams threshold framing wrap backpressure cluster_overflow \
-                 reset_core reset_apb apb throttle
+                 reset_core reset_apb apb throttle seam_skew
 
 # A run passes when its last line of its own (Verilator's report lines start with "- ") is
 # BENCH PASS and nothing failed on the way. A run written as test:case reads another case.
@@ -87,3 +87,40 @@ bench-depths:
 bench-depth-runs: $(BENCH_DIR)/tile/tile_labeler_tb $(BENCH_DIR)/top/region_extractor_tb
 	$(call bench_runs,$(BENCH_DIR)/tile/tile_labeler_tb,comb)
 	$(call bench_runs,$(BENCH_DIR)/top/region_extractor_tb,workload workload:comb)
+
+# Unit benches of single top units, white-box, each with its own runs. UNIT_RTL can point at
+# another copy of the RTL, for example an older commit's.
+UNIT_RTL ?= rtl
+UNIT_DIR = $(BENCH_DIR)/units
+UNIT_SOURCES = $(UNIT_RTL)/rx_pkg.sv $(filter-out $(UNIT_RTL)/rx_pkg.sv,$(sort $(wildcard $(UNIT_RTL)/*.sv)))
+UNIT_BENCHES = rx_reset_domains rx_union_find rx_seam
+
+UNIT_RUNS_rx_reset_domains = reset_domains
+UNIT_RUNS_rx_union_find = label_reuse random
+UNIT_RUNS_rx_seam = same_cycle stalls
+
+.PHONY: bench-units
+bench-units: $(foreach unit,$(UNIT_BENCHES),$(UNIT_DIR)/$(unit)/$(unit)_tb)
+	@status=0; \
+	for unit in $(UNIT_BENCHES); do \
+	  echo "$$unit"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-unit-$$unit \
+	    UNIT_RTL=$(UNIT_RTL) BENCH_DIR=$(BENCH_DIR) || status=1; \
+	done; \
+	exit $$status
+
+define unit_bench
+.PHONY: bench-unit-$(1)
+bench-unit-$(1): $(UNIT_DIR)/$(1)/$(1)_tb
+	$$(call bench_runs,$$<,$(UNIT_RUNS_$(1)))
+
+$(UNIT_DIR)/$(1)/$(1)_tb: $(UNIT_SOURCES) tb/units/$(1)_tb.sv
+	mkdir -p $$(@D)
+	touch $$(@D)/build.start
+	$(BENCH_VERILATOR) --top-module $(1)_tb --Mdir $$(@D) -o $$(@F) \
+	  $(UNIT_SOURCES) $(BENCH_SRAM) tb/units/$(1)_tb.sv > $$(@D)/build.log 2>&1 \
+	  || (tail -n 30 $$(@D)/build.log; false)
+	touch -r $$(@D)/build.start $$@
+endef
+
+$(foreach unit,$(UNIT_BENCHES),$(eval $(call unit_bench,$(unit))))

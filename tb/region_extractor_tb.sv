@@ -566,6 +566,29 @@ module region_extractor_tb;
       fail($sformatf("patch interval %0d cycles exceeds 2560", worst));
   endtask
 
+  // Seam stores with skewed tiles: the north half of patch 2 must be in before patch 0's trailer
+  // leaves, which only happens when NW has run two patches ahead of the tiles waiting for labels.
+  int     skew_beats = 0;
+  longint skew_north_cycle = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      skew_beats = 0;
+    end else if (pix_valid && pix_ready) begin
+      skew_beats++;
+      if ((patches > 2) && (skew_beats == patch_first[2] + 1024))
+        skew_north_cycle = cycle;
+    end
+  end
+
+  task automatic run_seam_skew();
+    run_case();
+    $display("north half of patch 2 taken at cycle %0d, trailer of patch 0 at cycle %0d", skew_north_cycle,
+             trailer_cycle[0]);
+    if ((skew_north_cycle < 0) || (skew_north_cycle > trailer_cycle[0]))
+      fail("the north tiles did not run two patches ahead, so the seam stores were never skewed");
+  endtask
+
   task automatic run_backpressure();
     backpressure_at = patch_out_end[0] + 3;
     run_case();
@@ -958,6 +981,7 @@ module region_extractor_tb;
       "reset_apb":        case_name = "threshold";
       "apb":              case_name = "basic";
       "throttle":         case_name = "seams";
+      "seam_skew":        case_name = "seam_skew";
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -989,6 +1013,7 @@ module region_extractor_tb;
     case (test_name)
       "workload":     run_workload();
       "backpressure": run_backpressure();
+      "seam_skew":    run_seam_skew();
       "reset_core":   run_reset_core();
       "reset_apb":    run_reset_apb();
       "apb":          run_apb();

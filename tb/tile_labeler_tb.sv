@@ -492,9 +492,21 @@ module tile_labeler_tb;
   int     rb_first_bank = 0;
   int     rb_first_addr = 0;
 
+  // Read-backs back to back, each to a word already written in the bank being filled
+  bit     readback_busy = 1'b0;
+  int     rb_busy_accepts = 0;
+  int     rb_busy_fill_accepts = 0;
+
   function automatic bit pick_readback(output bit bank, output int addr);
     int fill_bank;
     fill_bank = (tx_word >= 0) ? tx_tile % 2 : -1;
+    if (readback_busy) begin
+      if (tx_word < 16)
+        return 1'b0;
+      bank = fill_bank[0];
+      addr = $urandom_range(tx_word - 9);
+      return 1'b1;
+    end
     if ((tx_word >= 16) && ($urandom_range(1) == 1)) begin
       bank = fill_bank[0];
       addr = $urandom_range(tx_word - 9);
@@ -545,6 +557,11 @@ module tile_labeler_tb;
         end
         1: if (rb_ready) begin
           rb_accept_cycle = cycle;
+          if (st_busy) begin
+            rb_busy_accepts++;
+            if (rb_fill_target)
+              rb_busy_fill_accepts++;
+          end
           rb_state = 2;
         end else if (cycle - rb_request_cycle > 3000) begin
           fail($sformatf("read-back of bank %0d word %0d not accepted within 3000 cycles", rb_bank, rb_addr));
@@ -564,7 +581,7 @@ module tile_labeler_tb;
             rb_fill_count++;
           rb_state = 0;
           rb_pending = 1'b0;
-          rb_wait = $urandom_range(20);
+          rb_wait = readback_busy ? 0 : $urandom_range(20);
         end else if (cycle - rb_accept_cycle > 3) begin
           fail($sformatf("no rb_valid 3 cycles after rb_ready (bank %0d word %0d)", rb_bank, rb_addr));
           rb_state = 0;
@@ -746,6 +763,20 @@ module tile_labeler_tb;
     $display("FIGURE pixel_read_latency_cycles %0d", rb_latency_max);
   endtask
 
+  // Read-backs to the fill bank in every cycle that the protocol allows while the other bank is
+  // labeled. Merges, edges and records are checked as in every run.
+  task automatic run_readback_busy();
+    readback_on = 1'b1;
+    readback_busy = 1'b1;
+    run_streams();
+    readback_on = 1'b0;
+    wait (rb_state == 0);
+    $display("read-backs %0d, accepted while labeling %0d, of them to the bank being filled %0d", rb_count,
+             rb_busy_accepts, rb_busy_fill_accepts);
+    if (rb_busy_fill_accepts < 200)
+      fail($sformatf("only %0d read-backs of the fill bank were accepted while labeling", rb_busy_fill_accepts));
+  endtask
+
   // Reset lands one cycle after tile 1's flush request has reached the partition, while later tiles
   // are labeled and filled, so the request must die with it. Afterwards the case restarts from its
   // first tile, with a read-back in the first cycle after the reset.
@@ -864,6 +895,7 @@ module tile_labeler_tb;
       "cluster":  case_name = "tile_cluster";
       "wrap":     case_name = "tile_wrap";
       "readback": case_name = "tile_random";
+      "readback_busy": case_name = "tile_random";
       "throttle": case_name = "tile_random";
       "reset":    case_name = "tile_random";
       "framing":  case_name = "tile_random";
@@ -880,6 +912,7 @@ module tile_labeler_tb;
     case (test_name)
       "random":   flush_delay_max = 30;
       "readback": pixel_gaps = 1'b1;
+      "readback_busy": pixel_gaps = 1'b1;
       "throttle": begin
         pixel_gaps = 1'b1;
         random_ready = 1'b1;
@@ -907,6 +940,7 @@ module tile_labeler_tb;
       "comb":     run_comb();
       "cluster":  run_cluster();
       "readback": run_readback();
+      "readback_busy": run_readback_busy();
       "reset":    run_reset();
       "framing":  run_framing();
       default:    run_streams();
