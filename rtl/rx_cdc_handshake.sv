@@ -3,7 +3,9 @@
 // captures the request and, when its user is done, holds the response and flips its own toggle back.
 // Each held word is stable from its toggle until the other side has captured it, so the data wires
 // go from register to register with only the capture enable in between. Toggles and their
-// synchronizers take the crossing reset, held words only the reset of their own domain.
+// synchronizers take the crossing reset. The held request and response words take no reset, because a
+// word cleared by one domain's reset can still be taken by the other side for a toggle that passed
+// just before it.
 module rx_cdc_handshake #(
   parameter int                        REQUEST_WIDTH  = 1,
   parameter int                        RESPONSE_WIDTH = 1,
@@ -53,10 +55,8 @@ module rx_cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk or negedge src_data_rst_n) begin
-    if (!src_data_rst_n) begin
-      request_hold <= '0;
-    end else if (src_start & src_idle) begin
+  always_ff @(posedge src_clk) begin
+    if (src_start & src_idle) begin
       request_hold <= src_request;
     end
   end
@@ -135,10 +135,8 @@ module rx_cdc_handshake #(
     end
   end
 
-  always_ff @(posedge dst_clk or negedge dst_data_rst_n) begin
-    if (!dst_data_rst_n) begin
-      response_hold <= '0;
-    end else if (dst_done & dst_pending) begin
+  always_ff @(posedge dst_clk) begin
+    if (dst_done & dst_pending) begin
       response_hold <= dst_response;
     end
   end
