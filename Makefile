@@ -28,14 +28,14 @@ model-check:
 	python3 model/gen_cases.py --out build/cases-check
 	diff -r -q tests/cases build/cases-check
 
-test: model-check bench-tile bench-top bench-depths
+test: model-check bench-tile bench-top bench-units bench-depths
 
 # Sign-off function checks, each level in its own folder
 function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
-ci: model-check function early-tile_labeler early-region_extractor flow-ci
+ci: model-check bench-units function early-tile_labeler early-region_extractor flow-ci
 
 # Constraints and taps before routing: the placed partition, the synthesized top
 early-tile_labeler: tile-global

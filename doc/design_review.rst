@@ -156,3 +156,74 @@ placement keep-outs. These changes touch the top's area, the wire lengths
 along the spine and the partition's port band, and they have not had the
 review that the plan had. The trial figures are given in the specification,
 section Trial figures and the corrected plan.
+
+Second review of the plan
+=========================
+
+A second reading of the plan and the requirements gave six more cases. Each
+was turned into a directed test and run on the design as it stood (e604baa).
+Five held for the plan but not for the design, which already handled them.
+The sixth found a real fault, fixed in e86c4e7 and b696bd9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 28 30
+
+   * - 
+     - case
+     - outcome
+     - test
+   * - S1
+     - A label linked in one patch stays in the root cache, and the next
+       patch in the same bank reuses the label for another region. A path
+       compression write still queued when flatten starts can overwrite an
+       entry that flatten has already written.
+     - already handled: the cache and link log are cleared when flatten
+       starts and ends, and the compression queue is dropped at the start of
+       flatten and never granted during it
+     - unit bench ``rx_union_find_tb``, runs ``label_reuse`` and ``random``
+   * - S2
+     - A tile that waits for label release falls a patch behind the others,
+       and the seam stores pair its edge entries with another tile's entries
+       of the next patch.
+     - already handled: a tile's entries after its last flag wait in its
+       receive FIFO until all four tiles have ended the patch and the stores
+       are emptied
+     - top ``seams``, second case ``seam_skew``, with three tiles at about
+       255 labels and the north-west tile two patches ahead, against the
+       model
+   * - S3
+     - The two entries of a diagonal seam pair reach the seam unit in the same
+       cycle, and neither is tested against the other.
+     - already handled: one entry a cycle from all four tiles is written and
+       tested, so every entry is in its store before the next test
+     - unit bench ``rx_seam_tb``, runs ``same_cycle`` and ``stalls``
+   * - S4
+     - After ``rst_n`` alone, the first patch is accepted before the
+       programmed thresholds are fetched again and runs on the reset values.
+     - already handled: ``pix_ready`` waits for the first configuration
+       handshake after the reset, and the thresholds are taken with beat 0
+     - top ``reset_core``, whose patches differ between the reset and the
+       programmed thresholds in every tile
+   * - S5
+     - A read-back of the fill bank in a labeling cycle shares the one DOUT
+       register with the labeler's word, and passes through the block
+       register that still holds pixels in use.
+     - already handled: a read-back is granted only in a cycle without a
+       labeling read, and it has its own block register
+     - partition ``readback_busy``, with 653 read-backs accepted during
+       labeling
+   * - S6
+     - A reset of one domain alone clears the far half of every crossing
+       between two clock edges of the running domain, including the core's
+       threshold copy, and a toggle cleared by the reset can be taken as a
+       request with cleared data.
+     - fault, fixed: the other domain's reset reaches each domain through a
+       catch chain and a synchronizer, toggles take three stages, held words
+       take no reset, and each reset pin must stay low for 80 ns
+     - unit bench ``rx_reset_domains_tb``, run ``reset_domains`` (pulses of
+       80 ns and longer), which fails on e604baa with 178 core-side and 371
+       APB-side changes between clock edges. The probe ``reset_short``
+       (``make bench-probes``) shows that after an ``rst_n`` pulse of 6.3 ns
+       or less the core can still take a stale toggle as a request. That is
+       outside the specified pulse width and is left as it is.

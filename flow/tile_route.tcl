@@ -41,10 +41,15 @@ foreach inst [$block getInsts] {
 # under the SRAM column and the logic column crosses the 113 um port band at
 # the column's east end (x 770 to 813 um), and with Metal3 at 0.5 that band
 # overflowed on Metal3 and Metal5.
+# TopMetal1 gives up a third, so that global routing counts about the tracks
+# that detailed routing gets at the real pitch (below). With the kit's count
+# the router put twice as many wires over the SRAM column and stopped at about
+# a hundred TopMetal1 shorts.
 set_routing_layers -signal Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.35
 
 # Global route
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose

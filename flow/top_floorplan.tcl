@@ -83,14 +83,19 @@ place_macro -macro_name [macro_named u_union_find/u_uf_bank0] -location [list $b
 place_macro -macro_name [macro_named u_union_find/u_uf_bank1] -location [list $bank1_x $bank_y] -orientation R270 -exact
 
 # Record table at the east end of the spine
-# The two halves face each other with the reducer between them. A 40 um band
-# above and below stays free for the partitions' wires into the spine.
+# The two halves face each other with the reducer between them. The east
+# partitions' pixel and read-back pins lie over the record halves, whose
+# blockages and Metal5 stripes leave those wires only the band between each
+# half and its partition. With a 40 um band global routing overflowed along
+# it, so the band is 120 um, and it holds wires only (see the keep-outs
+# below), since logic placed there had its wires cross the halves upright.
 set record_length 784.48
 set record_depth 64.36
 set halo 10.0
+set record_band 120.0
 set record_x [snap [expr {$width - $margin_x - $halo - $record_length}] $site]
-set rec_hi_y [snap [expr {$spine_bottom + 40.0}] $row]
-set rec_lo_y [snap [expr {$spine_top - 40.0 - $record_depth}] $row]
+set rec_hi_y [snap [expr {$spine_bottom + $record_band}] $row]
+set rec_lo_y [snap [expr {$spine_top - $record_band - $record_depth}] $row]
 place_macro -macro_name [macro_named u_reducer/u_rec_lo] -location [list $record_x $rec_lo_y] -orientation R0 -exact
 place_macro -macro_name [macro_named u_reducer/u_rec_hi] -location [list $record_x $rec_hi_y] -orientation MX -exact
 
@@ -128,6 +133,12 @@ set channel_west [expr {$west + $tile_width}]
 set channel_east $east
 create_blockage -region [list $channel_west $spine_top $channel_east [expr {$height - $margin_y - 40.0}]]
 create_blockage -region [list $channel_west [expr {$margin_y + 40.0}] $channel_east $spine_bottom]
+
+# Record band keep-outs
+set record_west [expr {$record_x - $halo}]
+set record_east [expr {$width - $margin_x}]
+create_blockage -region [list $record_west [expr {$rec_lo_y + $record_depth}] $record_east $spine_top]
+create_blockage -region [list $record_west $spine_bottom $record_east $rec_hi_y]
 
 # Pins
 # Pixel stream and core clock on the west end of the spine, records on the

@@ -115,6 +115,7 @@ module region_extractor_tb;
   bit     random_rec_ready = 1'b0;
   int     errors = 0;
   longint cycle = 0;
+  longint watchdog_limit = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -334,9 +335,10 @@ module region_extractor_tb;
         end else begin
           expect_word = rec_expect[out_count];
           if ({rec_last, rec_data} !== expect_word[64:0])
-            fail($sformatf("record beat %0d (patch %0d, beat %0d of a %s): expected last %b data %h, got last %b data %h",
-                           out_count, trailers_seen, out_count % 3, (expect_word[63:62] == 2'b11) ? "trailer" : "record",
-                           expect_word[64], expect_word[63:0], rec_last, rec_data));
+            fail($sformatf("case %s record beat %0d (patch %0d, beat %0d of a %s): expected last %b data %h, got last %b data %h",
+                           case_name, out_count, trailers_seen, out_count % 3,
+                           (expect_word[63:62] == 2'b11) ? "trailer" : "record", expect_word[64], expect_word[63:0],
+                           rec_last, rec_data));
           if (out_count % 3 == 0) begin
             if (expect_word[63:62] == 2'b01)
               records_seen++;
@@ -574,6 +576,7 @@ module region_extractor_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       skew_beats = 0;
+      skew_north_cycle = -1;
     end else if (pix_valid && pix_ready) begin
       skew_beats++;
       if ((patches > 2) && (skew_beats == patch_first[2] + 1024))
@@ -587,6 +590,28 @@ module region_extractor_tb;
              trailer_cycle[0]);
     if ((skew_north_cycle < 0) || (skew_north_cycle > trailer_cycle[0]))
       fail("the north tiles did not run two patches ahead, so the seam stores were never skewed");
+  endtask
+
+  // Seams, then seam_skew from a new core reset, because both cases start at patch 0 and label 1
+  task automatic run_seams();
+    run_case();
+    tx_enable = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    case_name = "seam_skew";
+    load_case();
+    clear_core_state();
+    out_target = out_total;
+    watchdog_limit = cycle + 64'(patches) * 12000 + 60000;
+    repeat (5) @(posedge pclk);
+    rst_n = 1'b1;
+    $display("case %s from a core reset at cycle %0d: %0d patches, %0d beats in, %0d beats out", case_name, cycle,
+             patches, in_total, out_total);
+    apb_lock();
+    wait_status(32'h1);
+    apb_unlock();
+    run_seam_skew();
   endtask
 
   task automatic run_backpressure();
@@ -962,7 +987,6 @@ module region_extractor_tb;
 
   // Main sequence
   initial begin
-    longint limit;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     void'($value$plusargs("seed=%d", seed));
@@ -981,7 +1005,6 @@ module region_extractor_tb;
       "reset_apb":        case_name = "threshold";
       "apb":              case_name = "basic";
       "throttle":         case_name = "seams";
-      "seam_skew":        case_name = "seam_skew";
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -997,10 +1020,10 @@ module region_extractor_tb;
       random_rec_ready = 1'b1;
     end
 
-    limit = 64'(patches) * 12000 + 60000;
+    watchdog_limit = 64'(patches) * 12000 + 60000;
     fork
       begin
-        wait (cycle > limit);
+        wait (cycle > watchdog_limit);
         $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
         $finish;
       end
@@ -1013,7 +1036,7 @@ module region_extractor_tb;
     case (test_name)
       "workload":     run_workload();
       "backpressure": run_backpressure();
-      "seam_skew":    run_seam_skew();
+      "seams":        run_seams();
       "reset_core":   run_reset_core();
       "reset_apb":    run_reset_apb();
       "apb":          run_apb();

@@ -102,7 +102,7 @@ module rx_reset_domains_tb;
     forever #(PclkHalf) pclk = ~pclk;
   end
 
-  string  test_name = "reset_domains";
+  string  test_name;
   int     errors = 0;
   longint cycle = 0;
   bit     stop_traffic = 1'b0;
@@ -114,10 +114,22 @@ module rx_reset_domains_tb;
   int max_errors = 10;
   int kind_errors [5] = '{0, 0, 0, 0, 0};
 
+  // Pulses by reset (0 prst_n, 1 rst_n) and length, and how many of them a failure followed
+  int pulses_done = 0;
+  int last_reset = -1;
+  int last_length = 0;
+  int last_failed_pulse = -1;
+  int pulses_given [2][5];
+  int pulses_failed [2][5];
+
   task automatic fail(input string message, input int kind = 4);
     $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
     errors++;
     kind_errors[kind]++;
+    if ((last_reset >= 0) && (last_failed_pulse != pulses_done)) begin
+      pulses_failed[last_reset][last_length]++;
+      last_failed_pulse = pulses_done;
+    end
     if (errors >= max_errors) begin
       report_kinds();
       $display("BENCH FAIL %s: stopping after %0d errors", test_name, errors);
@@ -128,6 +140,17 @@ module rx_reset_domains_tb;
   task automatic report_kinds();
     $display("failures: core-domain timing %0d, APB-domain timing %0d, requests and answers %0d, core threshold copy %0d, function %0d",
              kind_errors[0], kind_errors[1], kind_errors[2], kind_errors[3], kind_errors[4]);
+    for (int reset = 0; reset < 2; reset++) begin
+      string line;
+      line = (reset == 0) ? "prst_n pulses followed by a failure:" : "rst_n pulses followed by a failure:";
+      for (int length = 0; length < 5; length++) begin
+        if (length > 0)
+          line = {line, ","};
+        line = {line, $sformatf(" %0d of %0d at %0.1f ns", pulses_failed[reset][length], pulses_given[reset][length],
+                                pulse_lengths[length])};
+      end
+      $display("%s", line);
+    end
   endtask
 
   // Clock edge times
@@ -405,14 +428,25 @@ module rx_reset_domains_tb;
   endtask
 
   // Reset pulses
-  // Each pulse starts at its own phase against the other clock, and the lengths range from a
-  // fraction of a cycle to several cycles of both clocks.
-  real pulse_lengths [5] = '{1.7, 6.3, 13.9, 41.1, 117.3};
+  // Each pulse starts at its own phase against the other clock. Pins must stay low for at least
+  // 80 ns (four pclk cycles), so reset_domains keeps to that and reset_short probes below it, down
+  // to a fraction of a clk cycle.
+  real legal_lengths [5] = '{80.0, 97.3, 133.9, 211.1, 387.3};
+  real short_lengths [5] = '{1.7, 6.3, 13.9, 41.1, 79.3};
+  real pulse_lengths [5];
+
+  task automatic count_pulse(input int reset, input int length);
+    pulses_done++;
+    last_reset = reset;
+    last_length = length;
+    pulses_given[reset][length]++;
+  endtask
 
   task automatic pulse_apb_reset(input int step);
     @(posedge clk);
     #(0.011 + 0.613 * (step % 16));
     prst_n = 1'b0;
+    count_pulse(0, step % 5);
     #(pulse_lengths[step % 5]);
     prst_n = 1'b1;
   endtask
@@ -421,9 +455,36 @@ module rx_reset_domains_tb;
     @(posedge pclk);
     #(0.017 + 1.237 * (step % 16));
     rst_n = 1'b0;
+    count_pulse(1, (step + 2) % 5);
     #(pulse_lengths[(step + 2) % 5]);
     rst_n = 1'b1;
   endtask
+
+  // Pulse widths at the pins, after the power-on reset
+  bit      pulsing = 1'b0;
+  realtime core_fall = 0.0;
+  realtime apb_fall = 0.0;
+  real     core_shortest = 1.0e9;
+  real     core_longest = 0.0;
+  real     apb_shortest = 1.0e9;
+  real     apb_longest = 0.0;
+
+  always @(negedge rst_n) core_fall = $realtime;
+  always @(negedge prst_n) apb_fall = $realtime;
+
+  always @(posedge rst_n iff pulsing) begin
+    if ($realtime - core_fall < core_shortest)
+      core_shortest = $realtime - core_fall;
+    if ($realtime - core_fall > core_longest)
+      core_longest = $realtime - core_fall;
+  end
+
+  always @(posedge prst_n iff pulsing) begin
+    if ($realtime - apb_fall < apb_shortest)
+      apb_shortest = $realtime - apb_fall;
+    if ($realtime - apb_fall > apb_longest)
+      apb_longest = $realtime - apb_fall;
+  end
 
   // Quiet check: the core copy and read-backs work after all the pulses
   task automatic final_checks();
@@ -457,7 +518,23 @@ module rx_reset_domains_tb;
 
   initial begin
     int pulses;
-    pulses = 48;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "reset_domains";
+    case (test_name)
+      "reset_domains": pulse_lengths = legal_lengths;
+      "reset_short": begin
+        // run through every pulse, so that the failures can be told apart by length
+        pulse_lengths = short_lengths;
+        max_errors = 1000;
+      end
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+
+    // Every pairing of the 16 phases with the 5 lengths, for each reset
+    pulses = 80;
     void'($value$plusargs("pulses=%d", pulses));
     void'($value$plusargs("max_errors=%d", max_errors));
     fork
@@ -468,12 +545,13 @@ module rx_reset_domains_tb;
       end
     join_none
 
-    #41.3;
+    #91.3;
     prst_n = 1'b1;
     #23.9;
     rst_n = 1'b1;
     repeat (20) @(posedge pclk);
 
+    pulsing = 1'b1;
     fork
       apb_traffic();
       begin
@@ -494,8 +572,11 @@ module rx_reset_domains_tb;
     join
     stop_traffic = 1'b0;
     repeat (40) @(posedge pclk);
+    last_reset = -1;
     final_checks();
 
+    $display("pulse widths at the pins: prst_n %0.1f to %0.1f ns, rst_n %0.1f to %0.1f ns", apb_shortest, apb_longest,
+             core_shortest, core_longest);
     $display("APB accesses %0d, read-backs checked %0d", accesses, rb_reads_checked);
     if (rb_reads_checked < 20)
       fail($sformatf("only %0d read-backs were checked", rb_reads_checked));
