@@ -4,7 +4,7 @@
 KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(foreach macro,$(TILE_MACROS),$(KIT)/gds/$(macro).gds)
 TILE_SDC := constraints/tile_labeler.flow.sdc constraints/tile_labeler.clocks.sdc constraints/tile_labeler.io.sdc
 
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 
 TILE_CTS_INPUTS = $(TILE)/place.stamp flow/libs.tcl flow/tile_cts.tcl $(TILE_SDC)
 tile-cts: tile-place
@@ -21,12 +21,22 @@ tile-route: tile-cts
 	  grep 'route:\|GRT-0096\|Total wire length\|Number of violations' $(TILE)/5_route.log && \
 	  flow/stamp.sh write $(TILE)/route.stamp $(TILE_ROUTE_INPUTS); fi
 
+# Timing ECO on extracted parasitics of the routed database
+TILE_ECO_INPUTS = $(TILE)/route.stamp flow/libs.tcl flow/extract.tcl flow/tile_eco.tcl $(TILE_SDC)
+tile-eco: tile-route
+	@if flow/stamp.sh check $(TILE)/eco.stamp $(TILE_ECO_INPUTS); then echo "tile-eco: unchanged"; else \
+	  EXTRACT_STAGE=5_route $(call session,$(TILE)/5_extract.log,flow/extract.tcl) && \
+	  $(call session,$(TILE)/5_eco.log,flow/tile_eco.tcl) && \
+	  grep 'eco:\|Number of violations' $(TILE)/5_eco.log | tail -4 && \
+	  flow/stamp.sh write $(TILE)/eco.stamp $(TILE_ECO_INPUTS); fi
+
 # Final database, DEF, netlist, parasitics, then the GDS streamed from the
-# DEF with the kit's cell and SRAM layouts. The .lyt names its LEFs relative
+# DEF with the kit's cell and SRAM layouts. The SRAM layouts hold a few empty
+# bit-cell frames of their own. The .lyt names its LEFs relative
 # to the DEF's folder, so it is written there.
-TILE_FINAL_INPUTS = $(TILE)/route.stamp flow/libs.tcl flow/tile_finish.tcl flow/gds_check.py $(TILE_SDC) \
+TILE_FINAL_INPUTS = $(TILE)/eco.stamp flow/libs.tcl flow/tile_finish.tcl flow/gds_check.py $(TILE_SDC) \
                     $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(KIT_GDS)
-tile-final: tile-route
+tile-final: tile-eco
 	@if flow/stamp.sh check $(TILE)/final.stamp $(TILE_FINAL_INPUTS); then echo "tile-final: unchanged"; else \
 	  $(call session,$(TILE)/6_final.log,flow/tile_finish.tcl) && \
 	  grep 'final:' $(TILE)/6_final.log && \
@@ -34,7 +44,7 @@ tile-final: tile-route
 	    --output $(TILE)/klayout.lyt --reference-dir $(TILE) --map-files $(KIT)/sg13g2.map \
 	    --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
 	      $(foreach macro,$(TILE_MACROS),$(KIT)/lef/$(macro).lef) && \
-	  klayout -zz -rd design_name=tile_labeler -rd in_def=$(TILE)/6_final.def \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=tile_labeler -rd in_def=$(TILE)/6_final.def \
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(TILE)/klayout.lyt -rd out_file=$(TILE)/6_final.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/6_gds.log 2>&1 || { tail -25 $(TILE)/6_gds.log; exit 1; } && \

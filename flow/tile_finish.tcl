@@ -1,7 +1,7 @@
 # tile_labeler final database, netlist, parasitics and timing at both corners
 
 source flow/libs.tcl
-read_db build/$level/5_route.odb
+read_db build/$level/5_eco.odb
 set reports build/$level/reports
 file mkdir $reports
 
@@ -10,8 +10,11 @@ file mkdir $reports
 global_connect
 write_db build/$level/6_final.odb
 write_def build/$level/6_final.def
-set physical [get_lib_cells {*/sg13g2_fill_* */sg13g2_decap_*}]
-write_verilog -remove_cells [lsort -unique [get_name $physical]] build/$level/6_final.v
+set fill {}
+foreach cell [get_lib_cells {*/sg13g2_fill_* */sg13g2_decap_*}] {
+  lappend fill [get_name $cell]
+}
+write_verilog -remove_cells [lsort -unique $fill] build/$level/6_final.v
 
 # Parasitics
 # IHP's extraction rules are nominal. The slow and fast corners take them
