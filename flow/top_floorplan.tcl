@@ -77,8 +77,12 @@ set bank_length 336.46
 set bank_depth 236.8
 set engines 200.0
 set bank_y [snap [expr {($spine_bottom + $spine_top - $bank_depth) / 2.0}] $row]
-set bank0_x [snap [expr {$centre - $engines / 2.0 - $bank_length}] $site]
-set bank1_x [snap [expr {$centre + $engines / 2.0}] $site]
+# The pair sits 200 um west of the centre. Centred, bank 1 left 157 um to the
+# record table, and the flush data of all four partitions, on its way east to
+# the reducer, overflowed global routing there.
+set bank_shift 200.0
+set bank0_x [snap [expr {$centre - $bank_shift - $engines / 2.0 - $bank_length}] $site]
+set bank1_x [snap [expr {$centre - $bank_shift + $engines / 2.0}] $site]
 place_macro -macro_name [macro_named u_union_find/u_uf_bank0] -location [list $bank0_x $bank_y] -orientation R90 -exact
 place_macro -macro_name [macro_named u_union_find/u_uf_bank1] -location [list $bank1_x $bank_y] -orientation R270 -exact
 

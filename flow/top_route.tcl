@@ -65,6 +65,16 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# No non-default rules on the clock nets
+# The tree builder gives the root net of every gated tree double spacing,
+# 945 nets here, and the first global route spent two rounds of 30
+# iterations taking them off one at a time in the spine.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Layers and capacity
 # Metal2 and Metal3 carry the pin escapes and most local wiring, so they keep
 # more spare tracks than the upper layers. TopMetal2 carries power only.

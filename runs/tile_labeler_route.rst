@@ -133,16 +133,52 @@ tracks with 3.28 um ones just before detailed routing.
      - 42
      - 10 after 19 passes, still running
 
-The kept run converged quickly to a few dozen faults and then slowly. After
-19 passes it had 10 shorts left on Metal4, Metal5 and TopMetal1, and their
-places were not yet read, because the router writes its report only when
-it ends::
+The run that kept the kit's TopMetal1 capacity for global routing was
+stopped on the earlier outline with 10 shorts. On the current outline
+(1,372.80 x 1,005.48 um) the same stage stood at about 100 faults after ten passes, two thirds of them TopMetal1 shorts
+(``5_route_try5.log``)::
 
-   [INFO DRT-0199]   Number of violations = 16.
-   [INFO DRT-0200] Skipping iteration 14
-   [INFO DRT-0199]   Number of violations = 13.
-   [INFO DRT-0199]   Number of violations = 10.
+   Viol/Layer      Metal4 Metal5 To..a1 To..l1
+   Cut Spacing          0      0      1      0
+   Metal Spacing        0      6      0      5
+   Short               12     14      1     64
 
-Still unchecked: the end of this detailed route, antenna repair after it,
-and everything downstream of ``5_route.odb`` (final database, GDS, views and
-sign-off).
+Global routing had counted TopMetal1 at the kit's 2.28 um pitch, half as
+many tracks again as the 3.28 um that detailed routing gets, and had put
+4,972 units of demand there, most of it over the SRAM column where
+TopMetal1 is the only upright layer left. With TopMetal1 adjusted by 0.35,
+so that its capacity matches the real pitch, the demand fell to 2,289 with
+no overflow on any layer, and the wires went round the column on Metal3 and
+Metal5 instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - TopMetal1 adjustment
+     - TopMetal1 demand
+     - faults after pass 1
+     - after pass 3
+     - end
+   * - try 5 (9b2c0e4)
+     - 0.05
+     - 4,972
+     - 5,488
+     - 803
+     - 103 after 10 passes, stopped
+   * - kept (88ac24f)
+     - 0.35
+     - 2,289
+     - 5,957
+     - 847
+     - 0 after 5 passes
+
+The kept run needed one antenna round: 14 nets over the ratio got 26 diodes,
+and the second detailed route ended at 0 violations and 0 antenna faults::
+
+   route: 0 antenna violations after 1 repair rounds
+
+Clock branches that global routing bent round the column cost hold at
+global route, where the repair left the fast corner at -0.555 ns on a scan
+input of ``u_feat``. On parasitics extracted from the routed database the
+miss was much smaller, and the ECO stage (next record) closed it.
