@@ -16,7 +16,7 @@ TOP_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_.*$(if $(TILE_GDS),,|tile_labeler)
 # klayout -r returns 0 even when its script exits with an error, so the
 # counts of components and vias that gds_check.py prints are compared here.
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 TOP_CTS_INPUTS = $(TOP)/place.stamp flow/libs.tcl flow/top_cts.tcl $(TOP_SDC) $(TOP_VIEWS)
 top-cts: top-place
@@ -34,12 +34,21 @@ top-route: top-cts
 	  grep 'route:' $(TOP)/5_route.log && \
 	  flow/stamp.sh write $(TOP)/route.stamp $(TOP_ROUTE_INPUTS); fi
 
+# Timing ECO on extracted parasitics of the routed database
+TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/top_eco.tcl $(TOP_SDC) $(TOP_VIEWS)
+top-eco: top-route
+	@if flow/stamp.sh check $(TOP)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
+	  EXTRACT_STAGE=5_route $(call session,$(TOP)/5_extract.log,flow/extract.tcl) && \
+	  $(call session,$(TOP)/5_eco.log,flow/top_eco.tcl) && \
+	  grep 'eco:' $(TOP)/5_eco.log && \
+	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
+
 # Final database, DEF and netlist, then the GDS streamed from the DEF with
 # the kit's cell and SRAM layouts and the partition's own GDS. The .lyt names
 # its LEFs relative to the DEF's folder, so it is written there.
-TOP_FINAL_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) $(TOP_VIEWS) \
+TOP_FINAL_INPUTS = $(TOP)/eco.stamp flow/libs.tcl flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) $(TOP_VIEWS) \
                    $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_GDS)
-top-final: top-route
+top-final: top-eco
 	@if flow/stamp.sh check $(TOP)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
 	  $(call session,$(TOP)/6_final.log,flow/top_finish.tcl) && \
 	  grep 'final:' $(TOP)/6_final.log && \

@@ -1,7 +1,7 @@
 # region_extractor final database, netlist, parasitics and timing at both corners
 
 source flow/libs.tcl
-read_db build/$level/5_route.odb
+read_db build/$level/5_eco.odb
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set reports build/$level/reports

@@ -105,11 +105,47 @@ What is left lies in the 40 um bands between the record table and the
 partitions (x 2,000 to 2,400 um), where the reducer's wires reach the
 macros' pins, and around the parent banks.
 
+Record bands and parent banks
+=============================
+
+The 40 um bands between the record halves and the east partitions carry the
+partitions' pixel and read-back wires, which lie over the record halves and
+cannot cross them on Metal1 to Metal5. Three floorplan changes followed,
+each judged by a global route of the placed top with 10 iterations and
+``-allow_congestion`` (scratch runs, not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan (commit of the change)
+     - overflow
+     - where
+   * - 40 um record bands (e604baa)
+     - 133
+     - along the bands, x 1,900 to 2,100 um
+   * - 120 um bands, open to placement
+     - 1,106 (898 on Metal4)
+     - over ``u_rec_lo``: union-find and reducer cells placed in the band
+       had their wires cross the half upright
+   * - 120 um bands as keep-outs (88ac24f)
+     - 42
+     - scattered
+   * - the same after the clock tree, routed partition views
+     - 127 (clock NDRs off)
+     - east of parent bank 1, x 1,800 to 1,900 um: ``u_reducer/in_data``
+   * - parent banks 200 um west (e5a3e20)
+     - 0
+     -
+
+On the routed partition views the first route stage spent two rounds of 30
+iterations taking the double-spacing rule off gated clock roots one at a
+time, and was stopped. The tree builder had given 945 nets that rule; the
+route stage now takes it off all of them before global routing.
+
 Not checked
 ===========
 
-The fix belongs to the floorplan script and has not been made there, so no
-global route of the top is free of overflow yet. Detailed routing, antenna
-repair, fill and the final stage have not run. The route stage now stops on
+The last row was placed by hand from the floorplan script of e5a3e20 on the
+partition views of that time, not by make. The route stage now stops on
 overflow and keeps its placement (``5_global_failed.odb``) with the
 congestion report.
