@@ -757,9 +757,34 @@ wires over the partitions.
 RTL freeze
 ==========
 
-.. warning::
+The RTL is frozen at b696bd9, the last change to ``rtl/``, which fixed the
+reset crossings found by the second review of the plan. Every later RTL change
+needs a reason from a report, a review or a failing test, and is named in the
+run table with that reason.
 
-   The RTL is not frozen yet. The outlines, utilization and cell counts in
-   this document are estimates. At RTL freeze the partition and top outlines
-   are fixed from the trial synthesis figures and join the sign-off limits.
-   The added pixel banks must fit the partition outline fixed then.
+The outlines are fixed with it. The partition is sized at 52% utilization of
+its synthesized cells and SRAMs (52.4% at the floorplan), and the top keeps
+the channels at 29.76 um.
+
+.. list-table:: Fixed outlines
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - die (um)
+     - core (um)
+     - notes
+   * - ``tile_labeler``
+     - 1,372.80 x 1,005.48
+     - 1,363.20 x 997.92, from (4.80, 3.78)
+     - R0, ports on the south edge
+   * - ``region_extractor``
+     - 2,815.68 x 2,748.06
+     - 2,775.36 x 2,710.26, from (20.16, 18.90)
+     - aspect 1.02, spine 699.30 um, channels 29.76 um
+
+The floorplan inside these outlines may still change. Since the trial
+placement the record halves of the top stand 120 um from the east partitions
+with the bands between them kept for wires, and the parent banks sit 200 um
+west of the centre, both to clear global-route overflow (see the route
+records in the repository).

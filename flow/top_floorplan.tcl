@@ -131,12 +131,15 @@ foreach inst [$block getInsts] {
 # Channel keep-outs
 # Global placement filled the 30 um channels with APB and seam cells, and
 # their wires then had to cross the partitions, where the top has no tracks.
-# The channels carry only wires, except 40 um at the die edge for the port
-# buffers of the APB and scan pins.
+# The channels carry only wires, except 120 um at the die edge for the port
+# buffers of the APB and scan pins and the delay cells at the pclk root. With
+# 40 um the tree stage could not legalize two port buffers and two pclk delay
+# cells there.
 set channel_west [expr {$west + $tile_width}]
 set channel_east $east
-create_blockage -region [list $channel_west $spine_top $channel_east [expr {$height - $margin_y - 40.0}]]
-create_blockage -region [list $channel_west [expr {$margin_y + 40.0}] $channel_east $spine_bottom]
+set port_end 120.0
+create_blockage -region [list $channel_west $spine_top $channel_east [expr {$height - $margin_y - $port_end}]]
+create_blockage -region [list $channel_west [expr {$margin_y + $port_end}] $channel_east $spine_bottom]
 
 # Record band keep-outs
 set record_west [expr {$record_x - $halo}]

@@ -47,3 +47,9 @@ scheme = "reset"
 from = ["rst_n", "prst_n"]
 modes = ["func"]
 reason = "asynchronous board resets, released through rx_rst's synchronizers"
+
+# Outline fixed at RTL freeze: 2,815.68 x 2,748.06 um (within 0.1%)
+[[goal]]
+figure = "die_area_um2"
+min = 7730000
+max = 7745000
