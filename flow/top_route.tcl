@@ -78,10 +78,13 @@ foreach net [$block getNets] {
 # Layers and capacity
 # Metal2 and Metal3 carry the pin escapes and most local wiring, so they keep
 # more spare tracks than the upper layers. TopMetal2 carries power only.
+# After the clock tree, hold repair and the partition-edge diodes, 0.5 on
+# Metal3 and 0.15 above left 26 overflowing gcells after 30 iterations,
+# mostly on Metal5 around the reducer, with 43% of Metal5 used.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 # Global route
 # Overflow stops the stage here. The placement is kept for the congestion

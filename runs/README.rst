@@ -111,6 +111,28 @@ top, without the partitions.
      - 29,852 (synthesized)
      - 810,572 (synthesized)
      - channels kept for wires
+   * - e5a3e20
+     - tile_labeler
+     - routed, ECO, whole sign-off
+     - -0.100
+     - -0.100
+     - +0.024
+     - 0
+     - 0
+     - 14,752
+     - 335,980
+     - 27 checks pass; slack and electrical open
+   * - aad327c
+     - region_extractor
+     - clock tree on routed partition views
+     - -0.375
+     - not read
+     - +0.079
+     - 26 after 30 iterations
+     - not run
+     - 28,786 (synthesized)
+     - not read
+     - ``rec_ready`` path with hold delay cells; adjustments 0.65, 0.5, 0.15
 
 Records
 =======
@@ -124,3 +146,5 @@ Records
 * ``region_extractor_route.rst``: global-route overflow over the partitions,
   caused by cells in the 30 um channels.
 * ``region_extractor_final.rst``: streaming the top's GDS and the via check.
+* ``tile_labeler_final.rst``: the partition's timing ECO and final database.
+* ``tile_labeler_signoff.rst``: the partition's whole sign-off.

@@ -17,63 +17,66 @@ the memory release withdrew the 1024x64 shape of the original plan.
 
 ![Placed top: four partitions around the spine](runs/region_extractor_placed.png)
 
+![Routed partition: SRAM column on the west, logic column on the east](runs/tile_labeler_routed.png)
+
 ## Status
 
-Not signed off. The RTL, the reference model and both testbenches are complete
-and pass at both levels, with coverage and mutants over their bars. Both levels
-are placed on the designed floorplan and meet timing there with ideal clocks.
-The back-end stages (clock tree, routing, GDS, views) exist as scripts but no
-level has been routed clean on its current floorplan, so the whole sign-off has
-not run; see Open items. The RTL is not frozen.
+Not signed off. The RTL is frozen at b696bd9 with the outlines of both levels
+(doc/specification.rst, RTL freeze). The partition is routed, closed by a
+scripted ECO and has had its whole sign-off run: 27 checks pass, among them
+DRC, LVS, IR drop, antennas, routing, equivalence, gate-level simulation and
+coverage, and two fail (one input-port endpoint short by 0.100 ns, and SRAM-pin
+slew and capacitance), both listed in `signoff/pending`. The top is placed and
+has its clock tree on the routed partition views, and its routing is the open
+work; see Open items.
+
+Partition figures are from the flow of e5a3e20 (whole sign-off, run record
+`runs/tile_labeler_signoff.rst`); top figures are from aad327c and later,
+stage by stage as named.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C | placed WNS partition +0.830 ns, top +0.580 ns, TNS 0 (ideal clocks, 5% derate, 0.3 ns uncertainty); hold at the fast corner +0.431 ns at both levels | placement runs at 9e43cea (partition) and d60ab5c (top) |
-| patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16; 2,360 and 2,336 at 4 and 8 | top testbench on RTL, `make bench-depths` at 5757bc4 |
-| tile interval at most 2,560 cycles | 2,144 | partition testbench `comb` at 5757bc4 |
-| pixel read latency 3 cycles (at most 4) | 3 | partition testbench `readback` at 5757bc4 |
-| partition outline rectangular, 52% utilization | 1,372.80 x 1,005.48 um, 52.4% at floorplan, 57% placed | `make outlines` at 54387c1 |
-| top outline near-square, channels at most 30 um | 2,815.68 x 2,751.84 um (aspect 1.02), channels 29.76 um | `make outlines` at 54387c1 |
-| partition size (estimate 14,000 placed cells) | 12,797 placed cells, 9,007 synthesized (8,114 without ABC's buffers) | placement run at dfd3dcf |
-| top own size (estimate 16,000 placed cells) | 29,852 synthesized (26,847 without ABC's buffers), nearly twice the estimate | synthesis at dfd3dcf |
-| coverage 90% of lines and branches | partition 100/100%, top 99.5/99.5% | `signoff --only coverage,mutants` at 5757bc4 |
-| mutants 26 of 30, 14 of 20 in control logic | partition 28/30 and 20/20, top 29/30 and 18/20 | same |
-| constraints held to the limits before routing | `signoff --early` SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing at both levels | at d60ab5c |
-| scan shift 25 MHz, full scan, clock gating | 2 chains per partition (2,509 scan flops), top chains 8 and 9 on clk and 10 on pclk (9,181 scan flops), 60 clock gates per partition and 445 at the top | placement runs |
-| static IR drop 3% per rail | not measured | |
-| DRC and LVS clean | not run | |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition: setup -0.100 ns at one input-port endpoint of 5,351 (func, slow), +1.366 ns at typical; shift +11.90 ns. Top: placed WNS +0.499 ns, after the clock tree -0.375 ns on `rec_ready` to the output stage | partition sign-off (e5a3e20); top `4_cts.log` (aad327c flow) |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.024 ns; top after the clock tree +0.079 ns | same |
+| patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16 | top testbench, signoff bench |
+| tile interval at most 2,560 cycles | 2,144 | partition sign-off bench |
+| pixel read latency at most 4 cycles | 3 | partition sign-off bench |
+| partition outline, 52% utilization | 1,372.80 x 1,005.48 um die, 1,363.20 x 997.92 um core, 52.4% at the floorplan, 60.5% routed (cells and SRAMs) | partition sign-off |
+| top outline near-square, channels at most 30 um | 2,815.68 x 2,748.06 um (aspect 1.02), spine 699.30 um, channels 29.76 um | top floorplan log |
+| partition size (estimate 14,000 placed cells) | 14,752 placed, 9,007 synthesized (8,095 logic cells, 2,509 flops) | partition sign-off |
+| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops | top synthesis at b696bd9 |
+| coverage 90% of lines and branches | partition 100/100%, top 99.5/99.5% | sign-off coverage (partition e5a3e20, top 88ac24f) |
+| mutants 85% caught, 70% in control logic | partition 28/30 and 20/20, top 27/30 and 18/20 | sign-off mutants, same runs; survivors in `tb/README.rst` |
+| static IR drop 3% per rail, shared between levels | partition 0.085% (VDD), 0.082% (VSS) with ideal supplies at its pins; top not measured | partition sign-off |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,408 instances; top not run | partition sign-off |
+| power | partition 19.2 mW at typical on the `random` run | partition sign-off |
+| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift simulation passes on the final netlist; top: 11 chains stitched (9,188 scan flops), not yet shifted on a final netlist | `make scan-tile` at aad327c |
+| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top passes on RTL | `make xcheck-tile`, `make xcheck-top` |
 
 ## Open items
 
-- Routing. The partition's detailed-routing trial ran on its earlier outline
-  (1,276.80 x 1,081.08 um) and had not reached zero violations when this
-  README was written. On the current outline the partition has been placed
-  but not routed. The top's first global route overflowed (12,417 gcells over
-  the partitions, because placement had filled the 30 um channels); the
-  channels are now keep-outs and the top has been placed again (WNS +0.580
-  ns) but not routed. A scratch trial of the same fix left 179 overflowing
-  gcells beside the record table.
-- Known next fixes for routing: the kit copy's TopMetal1 track pitch (2.28 um)
-  is below the layer's width plus spacing, so the route stage replaces those
-  tracks; the pixel and read-back pins under the SRAM column could move east
-  of it; `top-floorplan` should take the routed partition views (`tile-views`)
-  instead of the placement views, since both write the same files (`make
-  signoff` orders them by hand for now); the reset tree of the partition had
-  only +0.25 ns of recovery slack after the clock tree.
-- The top's clock tree needs the partition's routed views: on the placement
-  views the partition's insertion delay is 3.5 ns and the balance does not
-  converge (see `runs/region_extractor_cts.rst`).
-- The whole sign-off of both levels, the hand-off views, and the own checks
-  that need a routed database (flat timing, IR share, scan shift and the reset
-  check on the final netlists) have not run. They stand in `signoff/pending`.
-- The top's own logic is about 30,000 cells against the plan's 16,000, mostly
-  the seam stores (about 3,400 flops) and the reducer. The spine grew from
-  450 um to 703 um, and the partition outline was widened to keep the top
-  near-square. This is a change of the plan that still needs its review.
-- Two mutants survive at the top and two at the partition. Each is explained
-  in the testbench notes: a root-cache hit that only changes timing, an extra
-  flush beat that the top's reducer discards, `edge_bank` between transfers,
-  and an idle SRAM enable.
+- Top routing. Global routing after the clock tree left 26 overflowing gcells
+  (mostly Metal5 around the reducer) with the partition's layer adjustments, so
+  the top's adjustments were lowered (Metal3 0.4, above 0.1) and the route
+  stage is running again. Detailed routing, the top's ECO, its GDS with the
+  partition GDS merged, and the top's whole sign-off have not run.
+- Top timing after the clock tree: `rec_ready` to the output stage misses by
+  0.375 ns at the slow corner, because hold repair put two delay cells (1.44 ns)
+  on the path against the port's 0 ns minimum input delay (design review R13).
+- Partition misses, listed in `signoff/pending`: one input-port endpoint
+  (`px_data[29]`) 0.100 ns short of its budget, 6 SRAM input pins over the slew
+  limit and 29 pins over 300 fF. A second ECO round would fix them but changes
+  the partition views the top was built on, so it waits for the top.
+- Own checks that need the routed top (flat timing, IR share, scan shift and the
+  four-state check on the top's final netlist) have not run; they stand in
+  `signoff/pending`.
+- The floorplan changes since the plan (spine 699 um, wider partition, record
+  bands, parent banks moved west, keep-outs) have not had the review the plan
+  had.
+- Surviving mutants are listed with their reasons in `tb/README.rst`; one at
+  the partition (`edge_bank` in the edge queue) is not explained yet.
+- The reset crossings need each reset pin low for at least 80 ns. Shorter
+  `rst_n` pulses can make the core take a stale request (`make bench-probes`).
 
 ## Using the repository
 
@@ -85,9 +88,12 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
-| `make test` | model check and both testbenches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
+| `make ci` | the test command: model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
+| `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make tile-place`, `make top-place` | the flow of one level through placement |
+| `make tile-views`, `make top-final` | the partition to GDS and its views, the top to GDS |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and the own checks (outside CI) |
+| `make bench-probes` | the reset-pulse probe below the specified pulse width |
 | `make outlines`, `make ir-share`, `make flat-timing` | the project's own checks of what signoff does not measure |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the
