@@ -75,6 +75,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The diodes and the rules changed nets since the first estimate, and
+# repair_design stopped with EST-0104 (inconsistent parasitics state) on the
+# global-route estimate that followed, so the estimate is made again here.
+estimate_parasitics -placement
+
 # Layers and capacity
 # Metal2 and Metal3 carry the pin escapes and most local wiring, so they keep
 # more spare tracks than the upper layers. TopMetal2 carries power only.
@@ -126,7 +131,7 @@ write_db build/$level/5_global.odb
 # global route whose timing is nearly met.
 set setup [worst_slack -corner slow -max]
 set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-if {$setup < -0.2e-9 || $hold < -0.05e-9} {
+if {$setup < -0.2 || $hold < -0.05} {
   error "route: timing too far off for detailed routing, see $reports/5_global_*.rpt"
 }
 
