@@ -142,10 +142,44 @@ iterations taking the double-spacing rule off gated clock roots one at a
 time, and was stopped. The tree builder had given 945 nets that rule; the
 route stage now takes it off all of them before global routing.
 
+Route stage on the routed partition views
+=========================================
+
+With the floorplan of aad327c (record bands, parent banks moved west,
+120 um channel ends) the stage ran three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (flow commit)
+     - global route
+     - after repair at global route
+     - stopped by
+   * - adjustments 0.65, 0.5, 0.15 (aad327c)
+     - 26 overflow after 30 iterations (17 on Metal5), reducer and flush wires
+     - not reached
+     - overflow
+   * - adjustments 0.65, 0.4, 0.1 (d6607a9)
+     - 0 overflow, slow setup -0.565 ns, fast hold -0.164 ns before repair
+     - not reached
+     - EST-0104 in ``repair_design``
+   * - as before, estimate after the diodes (7fee630)
+     - the same
+     - slow setup -0.076 ns (TNS -0.076), slow hold +0.106 ns, fast hold
+       +0.080 ns
+     - the gate's unit (``worst_slack`` is in ns), fixed in 7fee630
+
+The EST-0104 (inconsistent parasitics state) came after the 1,312
+partition-edge diodes had been added to nets that already had a placement
+estimate. A scratch run without the clock NDR change stopped the same way,
+and a new placement estimate after the diodes cured it. The third run then
+went on to detailed routing.
+
 Not checked
 ===========
 
-The last row was placed by hand from the floorplan script of e5a3e20 on the
-partition views of that time, not by make. The route stage now stops on
-overflow and keeps its placement (``5_global_failed.odb``) with the
-congestion report.
+The last row of the floorplan table was placed by hand from the floorplan
+script of e5a3e20 on the partition views of that time, not by make.
+Detailed routing of the top had not finished when this record was
+written. The route stage stops on overflow and keeps its placement
+(``5_global_failed.odb``) with the congestion report.

@@ -27,8 +27,8 @@ scripted ECO and has had its whole sign-off run: 27 checks pass, among them
 DRC, LVS, IR drop, antennas, routing, equivalence, gate-level simulation and
 coverage, and two fail (one input-port endpoint short by 0.100 ns, and SRAM-pin
 slew and capacitance), both listed in `signoff/pending`. The top is placed and
-has its clock tree on the routed partition views, and its routing is the open
-work; see Open items.
+has its clock tree on the routed partition views; its global route is free of
+overflow and its detailed routing is the open work; see Open items.
 
 Partition figures are from the flow of e5a3e20 (whole sign-off, run record
 `runs/tile_labeler_signoff.rst`); top figures are from aad327c and later,
@@ -36,8 +36,8 @@ stage by stage as named.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition: setup -0.100 ns at one input-port endpoint of 5,351 (func, slow), +1.366 ns at typical; shift +11.90 ns. Top: placed WNS +0.499 ns, after the clock tree -0.375 ns on `rec_ready` to the output stage | partition sign-off (e5a3e20); top `4_cts.log` (aad327c flow) |
-| hold at the fast corner, 0.05 ns uncertainty | partition +0.024 ns; top after the clock tree +0.079 ns | same |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition: setup -0.100 ns at one input-port endpoint of 5,351 (func, slow), +1.366 ns at typical; shift +11.90 ns. Top: placed WNS +0.499 ns, after the clock tree -0.375 ns on `rec_ready` to the output stage, after repair at global route -0.076 ns (flow estimates, not sign-off) | partition sign-off (e5a3e20); top `4_cts.log` and `5_route.log` (7fee630 flow) |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.024 ns; top after repair at global route +0.080 ns (flow estimate) | same |
 | patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16 | top testbench, signoff bench |
 | tile interval at most 2,560 cycles | 2,144 | partition sign-off bench |
 | pixel read latency at most 4 cycles | 3 | partition sign-off bench |
@@ -55,14 +55,16 @@ stage by stage as named.
 
 ## Open items
 
-- Top routing. Global routing after the clock tree left 26 overflowing gcells
-  (mostly Metal5 around the reducer) with the partition's layer adjustments, so
-  the top's adjustments were lowered (Metal3 0.4, above 0.1) and the route
-  stage is running again. Detailed routing, the top's ECO, its GDS with the
-  partition GDS merged, and the top's whole sign-off have not run.
-- Top timing after the clock tree: `rec_ready` to the output stage misses by
-  0.375 ns at the slow corner, because hold repair put two delay cells (1.44 ns)
-  on the path against the port's 0 ns minimum input delay (design review R13).
+- Top routing. With the top's own layer adjustments (Metal2 0.65, Metal3 0.4,
+  above 0.1) global routing after the clock tree ends with 0 overflow, and
+  after repair there the top stands at slow setup -0.076 ns (one endpoint)
+  and fast hold +0.080 ns (flow 7fee630). Detailed routing had started but not
+  finished at the last commit; the top's ECO, its GDS with the partition GDS
+  merged, and its whole sign-off have not run.
+- Top timing: after the clock tree, `rec_ready` to the output stage missed by
+  0.375 ns at the slow corner, because hold repair had put two delay cells
+  (1.44 ns) on the path against the port's 0 ns minimum input delay (design
+  review R13). Repair at global route brought the worst endpoint to -0.076 ns.
 - Partition misses, listed in `signoff/pending`: one input-port endpoint
   (`px_data[29]`) 0.100 ns short of its budget, 6 SRAM input pins over the slew
   limit and 29 pins over 300 fF. A second ECO round would fix them but changes
@@ -73,6 +75,9 @@ stage by stage as named.
 - The floorplan changes since the plan (spine 699 um, wider partition, record
   bands, parent banks moved west, keep-outs) have not had the review the plan
   had.
+- `make signoff` has not been run from a clean checkout end to end, and no
+  hand-off target yet gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of
+  the two levels.
 - Surviving mutants are listed with their reasons in `tb/README.rst`; one at
   the partition (`edge_bank` in the edge queue) is not explained yet.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
