@@ -374,6 +374,9 @@ cycle *n*, it can therefore still receive beats in cycles *n* and *n* + 1, and
 it must have room for them. The top's receivers keep ready high only while at
 least four entries are free.
 
+Between beats every field of a channel, and ``rb_data`` between read-backs,
+holds the value of the last beat.
+
 Merge channel
 -------------
 
@@ -734,9 +737,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``pix_ready``, ``rec_valid`` and every partition output valid are low during
 a core reset, and ``apb_pready`` is low during an APB reset, so an APB
 transfer started then waits and completes after it. Each reset is released
-through a synchronizer, so the block reacts a few cycles after the pin rises. Each reset pin must
-stay low for at least four ``pclk`` cycles (80 ns), so that both domains see
-it.
+through a synchronizer, so the block reacts a few cycles after the pin rises. Outside test mode each
+reset pin must stay low for at least four ``pclk`` cycles (80 ns), so that both
+domains see it.
 
 After ``rst_n`` rises, ``pix_ready`` stays low until the sweep and the
 configuration fetch are done, and the first patch is number 0 with labels

@@ -407,8 +407,8 @@ never by clock groups.
 ``rst_n`` and ``prst_n`` are active low. Each is asserted asynchronously in
 its own domain and released through one synchronizer in ``rx_rst``, which is
 bypassed to the raw pin in ``test_mode``. The partitions take the top's
-synchronized ``rst_n``. Each pin must stay low for at least four ``pclk``
-cycles (80 ns).
+synchronized ``rst_n``. Outside test mode each pin must stay low for at
+least four ``pclk`` cycles (80 ns).
 
 Either reset also clears the toggles and synchronizers of every crossing on
 both sides, so that a reset of one domain alone never leaves a toggle pair out

@@ -911,6 +911,10 @@ module region_extractor_tb;
   task automatic run_reset_apb();
     int target;
     logic [31:0] value;
+    realtime pulse_start;
+    realtime pulse_length;
+    realtime pulse_shortest;
+    realtime pulse_longest;
     target = (patches > 3) ? 3 : patches - 1;
     send_patches(patches);
     out_target = out_total;
@@ -951,7 +955,10 @@ module region_extractor_tb;
     check_counters();
 
     // APB resets at every phase of a pending SNAP, each followed at once by a SNAP that must
-    // complete normally with the core's counts
+    // complete normally with the core's counts. The pin rises 4 ns after the fifth pclk edge, so
+    // every pulse lasts 85 to 103 ns, above the 80 ns that a reset pin must stay low.
+    pulse_shortest = 1.0e9;
+    pulse_longest = 0.0;
     apb_lock();
     for (int step = 0; step < 12; step++) begin
       @(posedge pclk);
@@ -962,16 +969,27 @@ module region_extractor_tb;
       @(posedge pclk);
       apb_penable <= 1'b1;
       #(3.0 + 9.0 * step);
+      if (apb_pready)
+        fail($sformatf("the SNAP completed before APB reset %0d could land on it", step));
       prst_n = 1'b0;
+      pulse_start = $realtime;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      repeat (3) @(posedge pclk);
+      repeat (5) @(posedge pclk);
       #4.0;
       prst_n = 1'b1;
+      pulse_length = $realtime - pulse_start;
+      if (pulse_length < pulse_shortest)
+        pulse_shortest = pulse_length;
+      if (pulse_length > pulse_longest)
+        pulse_longest = pulse_length;
       apb_write(AddrSnap, 32'h1);
       apb_expect(AddrPatches, trailers_seen, "CNT_PATCHES after an APB reset under a SNAP");
       apb_expect(AddrRecords, records_seen, "CNT_RECORDS after an APB reset under a SNAP");
     end
+    $display("APB reset pulses under a SNAP: %0.1f to %0.1f ns", pulse_shortest, pulse_longest);
+    if (pulse_shortest < 80.0)
+      fail($sformatf("APB reset pulse of %0.1f ns, below 80 ns", pulse_shortest));
 
     // Test mode takes prst_n straight from the pin
     test_mode = 1'b1;

@@ -258,6 +258,35 @@ module tile_labeler_tb;
     end
   end
 
+  // Beat fields hold between beats
+  logic         running = 1'b0;
+  logic [18:0]  eq_held;
+  logic [18:0]  edge_held;
+  logic [136:0] fl_held;
+  logic [63:0]  rb_held;
+
+  always @(posedge clk) begin
+    if (rst_n && running) begin
+      if (!eq_valid && ({eq_bank, eq_end, eq_cluster, eq_a, eq_b} !== eq_held))
+        fail($sformatf("eq fields changed without a beat: bank end cluster a b %h, held %h",
+                       {eq_bank, eq_end, eq_cluster, eq_a, eq_b}, eq_held));
+      if (!edge_valid && ({edge_bank, edge_last, edge_side, edge_index, edge_label, edge_pix} !== edge_held))
+        fail($sformatf("edge fields changed without a beat: bank %b last %b side %0d index %0d label %0d pix %b, held bank %b last %b side %0d index %0d label %0d pix %b",
+                       edge_bank, edge_last, edge_side, edge_index, edge_label, edge_pix, edge_held[18],
+                       edge_held[17], edge_held[16:15], edge_held[14:10], edge_held[9:2], edge_held[1:0]));
+      if (!fl_valid && ({fl_last, fl_label, fl_data} !== fl_held))
+        fail($sformatf("flush fields changed without a beat: last label data %h, held %h",
+                       {fl_last, fl_label, fl_data}, fl_held));
+      if (!rb_valid && (rb_data !== rb_held))
+        fail($sformatf("rb_data changed without rb_valid: %h, held %h", rb_data, rb_held));
+    end
+    running <= rst_n;
+    eq_held <= {eq_bank, eq_end, eq_cluster, eq_a, eq_b};
+    edge_held <= {edge_bank, edge_last, edge_side, edge_index, edge_label, edge_pix};
+    fl_held <= {fl_last, fl_label, fl_data};
+    rb_held <= rb_data;
+  end
+
   // Outputs held in reset, judged once the reset has acted
   int reset_edges = 0;
 

@@ -78,8 +78,10 @@ stage by stage as named.
 - `make signoff` has not been run from a clean checkout end to end, and no
   hand-off target yet gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of
   the two levels.
-- Surviving mutants are listed with their reasons in `tb/README.rst`; one at
-  the partition (`edge_bank` in the edge queue) is not explained yet.
+- Surviving mutants are listed with their reasons in `tb/README.rst`. The
+  partition's `edge_bank` survivor (a field that changed between beats) now
+  fails the partition testbench's new hold check; the sign-off mutant run has
+  not been repeated since.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
 
