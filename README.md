@@ -46,7 +46,7 @@ stage by stage as named.
 | partition size (estimate 14,000 placed cells) | 14,752 placed, 9,007 synthesized (8,095 logic cells, 2,509 flops) | partition sign-off |
 | top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops | top synthesis at b696bd9 |
 | coverage 90% of lines and branches | partition 100/100%, top 99.5/99.5% | sign-off coverage (partition e5a3e20, top 88ac24f) |
-| mutants 85% caught, 70% in control logic | partition 28/30 and 20/20, top 27/30 and 18/20 | sign-off mutants, same runs; survivors in `tb/README.rst` |
+| mutants 85% caught, 70% in control logic | partition 29/30 and 20/20 (b9b2f09), top 27/30 and 18/20 (88ac24f) | sign-off mutants; survivors in `tb/README.rst` |
 | static IR drop 3% per rail, shared between levels | partition 0.085% (VDD), 0.082% (VSS) with ideal supplies at its pins; top not measured | partition sign-off |
 | DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,408 instances; top not run | partition sign-off |
 | power | partition 19.2 mW at typical on the `random` run | partition sign-off |
@@ -79,9 +79,8 @@ stage by stage as named.
   hand-off target yet gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of
   the two levels.
 - Surviving mutants are listed with their reasons in `tb/README.rst`. The
-  partition's `edge_bank` survivor (a field that changed between beats) now
-  fails the partition testbench's new hold check; the sign-off mutant run has
-  not been repeated since.
+  partition's `edge_bank` survivor (a field that changed between beats) is now
+  caught by the partition testbench's hold check (29 of 30 at b9b2f09).
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
 
