@@ -133,6 +133,17 @@ top, without the partitions.
      - 28,786 (synthesized)
      - not read
      - ``rec_ready`` path with hold delay cells; adjustments 0.65, 0.5, 0.15
+   * - 7fee630
+     - region_extractor
+     - global route, repair, detailed route started
+     - -0.076
+     - -0.076
+     - +0.080
+     - 0 (adjustments 0.65, 0.4, 0.1)
+     - 4,047 after 3 passes, running
+     - not read
+     - not read
+     - detailed route not finished at the last commit
 
 Records
 =======

@@ -180,6 +180,14 @@ Not checked
 
 The last row of the floorplan table was placed by hand from the floorplan
 script of e5a3e20 on the partition views of that time, not by make.
-Detailed routing of the top had not finished when this record was
-written. The route stage stops on overflow and keeps its placement
+Detailed routing of the top (flow 7fee630) had not finished when this
+record was written. Its first three passes left 23,785, 5,085 and 4,047
+violations, about 11 minutes a pass on 6 threads::
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5 To..l1
+   Metal Spacing      990     15     99     79      0
+   Short              632    151    561   1516      4
+
+Where the Metal5 shorts lie, and whether they come from the record halves'
+Metal5 stripes, has not been read. The route stage stops on overflow and keeps its placement
 (``5_global_failed.odb``) with the congestion report.

@@ -28,7 +28,8 @@ DRC, LVS, IR drop, antennas, routing, equivalence, gate-level simulation and
 coverage, and two fail (one input-port endpoint short by 0.100 ns, and SRAM-pin
 slew and capacitance), both listed in `signoff/pending`. The top is placed and
 has its clock tree on the routed partition views; its global route is free of
-overflow and its detailed routing is the open work; see Open items.
+overflow, and its detailed routing had not converged at the last commit; see
+Open items.
 
 Partition figures are from the flow of e5a3e20 (whole sign-off, run record
 `runs/tile_labeler_signoff.rst`); top figures are from aad327c and later,
@@ -58,8 +59,11 @@ stage by stage as named.
 - Top routing. With the top's own layer adjustments (Metal2 0.65, Metal3 0.4,
   above 0.1) global routing after the clock tree ends with 0 overflow, and
   after repair there the top stands at slow setup -0.076 ns (one endpoint)
-  and fast hold +0.080 ns (flow 7fee630). Detailed routing had started but not
-  finished at the last commit; the top's ECO, its GDS with the partition GDS
+  and fast hold +0.080 ns (flow 7fee630). Detailed routing was converging
+  slowly at the last commit: 23,785, 5,085 and 4,047 violations after its first
+  three passes (about 11 minutes each), most of them Metal5 and Metal4 shorts
+  and Metal2 spacing, whose places are not read yet because the router writes
+  its report only at the end. The top's ECO, its GDS with the partition GDS
   merged, and its whole sign-off have not run.
 - Top timing: after the clock tree, `rec_ready` to the output stage missed by
   0.375 ns at the slow corner, because hold repair had put two delay cells
