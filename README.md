@@ -15,7 +15,7 @@ tile features into per-defect records. Each partition holds four SRAMs and the t
 four more. The pixel buffer of every tile is rebanked on two 512x64 macros, since
 the memory release withdrew the 1024x64 shape of the original plan.
 
-![Placed top: four partitions around the spine](runs/region_extractor_placed.png)
+![Placed top (flow of aad327c): four partitions around the spine, parent banks west of the centre, record halves at the east end](runs/region_extractor_placed.png)
 
 ![Routed partition: SRAM column on the west, logic column on the east](runs/tile_labeler_routed.png)
 
