@@ -140,7 +140,7 @@ top, without the partitions.
      - -0.076
      - +0.080
      - 0 (adjustments 0.65, 0.4, 0.1)
-     - 4,047 after 3 passes, running
+     - 56 after 9 passes, not ended
      - not read
      - not read
      - detailed route not finished at the last commit

@@ -188,6 +188,10 @@ violations, about 11 minutes a pass on 6 threads::
    Metal Spacing      990     15     99     79      0
    Short              632    151    561   1516      4
 
-Where the Metal5 shorts lie, and whether they come from the record halves'
-Metal5 stripes, has not been read. The route stage stops on overflow and keeps its placement
+The later passes went on converging: 735 after four, 623 after five, 233,
+123 and 89 after six to eight, and 56 after nine (10:41, passes of 5 to 10
+minutes). The run had not ended when the session closed, so its report, the
+antenna rounds and everything after them were not reached. Where the Metal5
+shorts lay, and whether they came from the record halves' Metal5 stripes,
+has not been read. The route stage stops on overflow and keeps its placement
 (``5_global_failed.odb``) with the congestion report.

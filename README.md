@@ -60,10 +60,10 @@ stage by stage as named.
   above 0.1) global routing after the clock tree ends with 0 overflow, and
   after repair there the top stands at slow setup -0.076 ns (one endpoint)
   and fast hold +0.080 ns (flow 7fee630). Detailed routing was converging
-  slowly at the last commit: 23,785, 5,085 and 4,047 violations after its first
-  three passes (about 11 minutes each), most of them Metal5 and Metal4 shorts
-  and Metal2 spacing, whose places are not read yet because the router writes
-  its report only at the end. The top's ECO, its GDS with the partition GDS
+  slowly: 23,785, 5,085 and 4,047 violations after its first three passes
+  (about 11 minutes each), most of them Metal5 and Metal4 shorts and Metal2
+  spacing, and 56 after nine passes, when the session closed. Their places are
+  not read, because the router writes its report only at the end. The top's ECO, its GDS with the partition GDS
   merged, and its whole sign-off have not run.
 - Top timing: after the clock tree, `rec_ready` to the output stage missed by
   0.375 ns at the slow corner, because hold repair had put two delay cells
