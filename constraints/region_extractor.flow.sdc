@@ -3,3 +3,13 @@
 
 source [file join [file dirname [info script]] region_extractor.clocks.sdc]
 source [file join [file dirname [info script]] region_extractor.io.sdc]
+
+# Margin for routed wires
+# The first routed top's worst path (the seam unit's pending flag to its
+# clock-gate enables, 28 stages) came out 1.12 ns (14%) slower on extracted
+# parasitics than on the global-route estimate that its last repair used,
+# and missed setup by 1.075 ns at sign-off after +0.106 ns at global route.
+# The flow's repairs therefore see data cells and wires 15% slower than
+# sign-off's derate of 1.05; the clock paths keep the sign-off derate.
+set_timing_derate -late -data -cell_delay 1.15
+set_timing_derate -late -data -net_delay 1.15

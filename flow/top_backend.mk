@@ -34,11 +34,17 @@ top-route: top-cts
 	  grep 'route:' $(TOP)/5_route.log && \
 	  flow/stamp.sh write $(TOP)/route.stamp $(TOP_ROUTE_INPUTS); fi
 
-# Timing and electrical ECO on extracted parasitics, two rounds as in the partition
+# Timing and electrical ECO on extracted parasitics, one round
+# Each round's detailed route takes most of an hour at the top, against ten
+# minutes in the partition, so the top runs the first round only, and its
+# output is the ECO's database.
 TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco.tcl $(TOP_SDC) $(TOP_VIEWS)
 top-eco: top-route
 	@if flow/stamp.sh check $(TOP)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
-	  $(call eco_rounds,$(TOP)) && \
+	  EXTRACT_STAGE=5_route $(call session,$(TOP)/5_extract.log,flow/extract.tcl) && \
+	  ECO_ROUND=1 $(call session,$(TOP)/5_eco1.log,flow/eco.tcl) && \
+	  grep -h 'eco:' $(TOP)/5_eco1.log && \
+	  cp $(TOP)/5_eco1.odb $(TOP)/5_eco.odb && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
 # Final database, DEF and netlist, then the GDS streamed from the DEF with

@@ -333,6 +333,24 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
+
+# Shift-mode removal at the core-side catch of the APB reset
+# u_rst's APB catch synchronizer is a clk register pair cleared by prst_n
+# itself. In the shift mode prst_n is an ordinary pclk input, and the first
+# routed top missed removal there by 0.257 ns at the slow corner and 0.295 ns
+# at the fast one, which the flow's constraints (no hold check from prst_n)
+# cannot show. Two delay gates go ahead of both reset pins; in the functional
+# mode the pin's bound of one core period leaves room for them.
+set catch_pins [get_pins -quiet {u_rst/u_apb_catch_sync/*/RESET_B}]
+if {[llength $catch_pins] != 2} {
+  error "cts: expected the two reset pins of u_rst/u_apb_catch_sync, found [llength $catch_pins]"
+}
+foreach n {1 2} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $catch_pins \
+    -buffer_name shift_prst_dly_$n -net_name shift_prst_dly_${n}_net
+}
+puts "cts: two delay gates ahead of [llength $catch_pins] reset pins of u_rst/u_apb_catch_sync"
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -136,7 +136,11 @@ if {$setup < -0.2 || $hold < -0.05} {
 }
 
 # Antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# With a margin of 20% on the global routes, 44 nets still broke the rule
+# after the first routed top's detailed route, and the three repair rounds
+# that followed, each a full detailed route, took longer than that route.
+# A margin of 50% leaves the detailed routes below the limit.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 
 # Fill before detailed routing
