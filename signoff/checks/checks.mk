@@ -7,25 +7,25 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 CHECKS_TOP_FULL ?= build/signoff/region_extractor.full
 CHECKS_TILE_FULL ?= build/signoff/tile_labeler.full
 
-.PHONY: checks flat-timing ir-share outlines checks-faults fault-flat-timing fault-ir-share fault-outlines fault-frozen
+.PHONY: checks flat-timing ir-share outlines checks-faults fault-flat-timing fault-flat-annotation fault-ir-share fault-outlines fault-frozen
 
 checks: flat-timing ir-share outlines
 
 # Flat timing, one session for each mode and corner
 CHECKS_SESSIONS := func.slow_1p08V_125C func.fast_1p32V_m40C shift.slow_1p08V_125C shift.fast_1p32V_m40C
 
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_LIB_DIR := build/kit/ihp-sg13g2/lib
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist \
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_LIB_DIR := build/kit/ihp-sg13g2/lib
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_TOP := region_extractor
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_COPIES := u_tile_nw u_tile_ne u_tile_sw u_tile_se
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_TOP := region_extractor
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_COPIES := u_tile_nw u_tile_ne u_tile_sw u_tile_se
 # Netlists are the ones that signoff wrote beside its parasitics. The flow's
 # 6_final.v keeps the escaped slashes that the tree builder puts into clock net
 # names under a kept module, and those nets would miss their parasitics.
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_TOP_NETLIST ?= $(CHECKS_TOP_FULL)/layout/final.v
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_TILE_NETLIST ?= $(CHECKS_TILE_FULL)/layout/final.v
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_TOP_PARASITICS ?= $(CHECKS_TOP_FULL)/parasitics
-$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv: export FLAT_TILE_PARASITICS ?= $(CHECKS_TILE_FULL)/parasitics
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_TOP_NETLIST ?= $(CHECKS_TOP_FULL)/layout/final.v
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_TILE_NETLIST ?= $(CHECKS_TILE_FULL)/layout/final.v
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_TOP_PARASITICS ?= $(CHECKS_TOP_FULL)/parasitics
+$(CHECKS_OUT)/flat/%.tsv $(CHECKS_FAULTS)/flat/%.tsv $(CHECKS_FAULTS)/annotation/%.tsv: export FLAT_TILE_PARASITICS ?= $(CHECKS_TILE_FULL)/parasitics
 
 # A session that stops leaves its result without the closing line, which flat_timing.py reports.
 $(CHECKS_OUT)/flat/%.tsv: FORCE
@@ -54,7 +54,7 @@ expect_failure = if $(3) > $(1) 2>&1; then tail -3 $(1); echo "$(1): the check p
   grep -q -- '$(2)' $(1) || { tail -3 $(1); echo "$(1): no '$(2)' in the failure"; exit 1; }; \
   echo "$(1): failed as it should"; tail -1 $(1)
 
-checks-faults: fault-flat-timing fault-ir-share fault-outlines fault-frozen
+checks-faults: fault-flat-timing fault-flat-annotation fault-ir-share fault-outlines fault-frozen
 
 # A setup uncertainty longer than the core period makes every setup path fail.
 $(CHECKS_FAULTS)/impossible.func.sdc:
@@ -68,6 +68,17 @@ $(CHECKS_FAULTS)/flat/%.tsv: $(CHECKS_FAULTS)/impossible.func.sdc FORCE
 
 fault-flat-timing: $(CHECKS_FAULTS)/flat/func.slow_1p08V_125C.tsv
 	@$(call expect_failure,$(CHECKS_FAULTS)/flat_timing.log,setup slack of clk is -,\
+	  python3 signoff/checks/flat_timing.py --top-report $(CHECKS_TOP_FULL)/report.json \
+	  --tile-report $(CHECKS_TILE_FULL)/report.json $^)
+
+# One partition copy read without its parasitics: its loaded drivers must count.
+$(CHECKS_FAULTS)/annotation/func.slow_1p08V_125C.tsv: FORCE
+	@mkdir -p $(@D)
+	-FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_RESULT=$@ FLAT_SKIP_SPEF=u_tile_se \
+	  FLAT_SDC=constraints/region_extractor.func.sdc $(CHECKS_STA) signoff/checks/flat_timing.tcl > $(basename $@).log 2>&1
+
+fault-flat-annotation: $(CHECKS_FAULTS)/annotation/func.slow_1p08V_125C.tsv
+	@$(call expect_failure,$(CHECKS_FAULTS)/flat_annotation.log,unannotated drivers with loads have no parasitics,\
 	  python3 signoff/checks/flat_timing.py --top-report $(CHECKS_TOP_FULL)/report.json \
 	  --tile-report $(CHECKS_TILE_FULL)/report.json $^)
 

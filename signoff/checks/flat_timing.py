@@ -55,12 +55,14 @@ for path in args.sessions:
         continue
     mode, corner = lines[0][1], lines[0][2]
     annotation = {fields[1]: int(fields[2]) for fields in lines if fields[0] == "annotation"}
-    for kind in ("unannotated", "partial"):
+    for kind in ("unannotated", "partial", "dangling"):
         count = annotation.get(kind)
         if count is None:
             failures.append(f"{mode}/{corner}: no count of {kind} drivers")
-        elif count:
-            failures.append(f"{mode}/{corner}: {count} {kind} drivers without parasitics")
+        elif count and kind != "dangling":
+            failures.append(f"{mode}/{corner}: {count} {kind} drivers with loads have no parasitics")
+    print(f"{mode}/{corner}: drivers without parasitics: {annotation.get('unannotated')} with loads, "
+          f"{annotation.get('partial')} partly, {annotation.get('dangling')} without loads (not counted)")
     slacks = [fields[1:] for fields in lines if fields[0] == "slack"]
     if not any(clock == "all" for _, clock, _ in slacks):
         failures.append(f"{mode}/{corner}: no worst slack")

@@ -24,17 +24,84 @@ link_design $env(FLAT_TOP)
 # Parasitics
 # Every copy takes the partition's own extraction. Mirroring leaves its wires unchanged.
 read_spef $env(FLAT_TOP_PARASITICS)/$corner.spef
+# FLAT_SKIP_SPEF names a copy left without parasitics, for the check's fault run.
+set skipped [expr {[info exists env(FLAT_SKIP_SPEF)] ? $env(FLAT_SKIP_SPEF) : ""}]
 foreach copy $env(FLAT_COPIES) {
-  read_spef -path $copy $env(FLAT_TILE_PARASITICS)/$corner.spef
+  if {$copy ni $skipped} {
+    read_spef -path $copy $env(FLAT_TILE_PARASITICS)/$corner.spef
+  }
 }
-report_parasitic_annotation > $env(FLAT_RESULT).annotation
-set annotation [read [set file [open $env(FLAT_RESULT).annotation]]]
+
+# Annotation
+# A driver without parasitics counts against the run only if its net has a
+# load: clock-tree dummy loads, unused SRAM outputs and unread inputs drive
+# nothing, and have no parasitics to read. Their count is written as well.
+proc load_count {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "report_parasitic_annotation names $name, which is not a pin"
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    # A top port's net has the port's name; an output left open has none.
+    set net [sta::find_net $name]
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set loads 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+report_parasitic_annotation -report_unannotated > $env(FLAT_RESULT).annotation
+set annotation [split [read [set file [open $env(FLAT_RESULT).annotation]]] \n]
 close $file
-foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated drivers}} {
-  if {![regexp $pattern $annotation -> count]} {
+set section ""
+set counts {unannotated 0 dangling 0 partial 0}
+set reported {}
+set unannotated [open $env(FLAT_RESULT).unannotated w]
+foreach line $annotation {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section unannotated
+    dict set reported unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    dict set reported partial $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$section eq "unannotated"} {
+    set name [string trim $line]
+    if {[load_count $name] > 0} {
+      dict incr counts unannotated
+      puts $unannotated $name
+    } else {
+      dict incr counts dangling
+    }
+  } elseif {$section eq "partial"} {
+    dict incr counts partial
+    puts $unannotated "partial $line"
+  } else {
+    error "unparsed line in report_parasitic_annotation: $line"
+  }
+}
+close $unannotated
+dict set counts partial [expr {[dict exists $reported partial] ? [dict get $reported partial] : 0}]
+foreach kind {unannotated partial} {
+  if {![dict exists $reported $kind]} {
     error "no '$kind' count in report_parasitic_annotation"
   }
-  puts $result "annotation\t$kind\t$count"
+}
+if {[dict get $reported unannotated] != [dict get $counts unannotated] + [dict get $counts dangling]} {
+  error "report_parasitic_annotation counts [dict get $reported unannotated] unannotated drivers and lists [expr {[dict get $counts unannotated] + [dict get $counts dangling]}]"
+}
+foreach kind {unannotated partial dangling} {
+  puts $result "annotation\t$kind\t[dict get $counts $kind]"
 }
 
 # Constraints
