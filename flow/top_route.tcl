@@ -108,12 +108,23 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 
+# No buffer removal: on the first global route with the 15% data derate,
+# repair_timing removed six buffers and reported the paths met, and the
+# rerouted nets then ran from one a22oi_1 in the crossbar to registers about
+# 440 um away round an SRAM (289 fF, 3.7 ns of slew, setup -1.755 ns).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_timing.rpt
+
+# Slew and capacitance once more, on the routes that the timing repair left
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
@@ -128,10 +139,12 @@ write_db build/$level/5_global.odb
 
 # Gate before detailed routing
 # Detailed routing takes most of an hour here, so it only starts on a
-# global route whose timing is nearly met.
+# global route whose timing is nearly met. The flow's constraints slow data
+# paths by 15% against sign-off's 5%, about 0.8 ns on a 9 ns path, so a
+# setup slack of -0.5 ns here stands for a few tenths of a ns to spare.
 set setup [worst_slack -corner slow -max]
 set hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-if {$setup < -0.2 || $hold < -0.05} {
+if {$setup < -0.5 || $hold < -0.05} {
   error "route: timing too far off for detailed routing, see $reports/5_global_*.rpt"
 }
 
