@@ -80,6 +80,7 @@ remove_fillers
 global_route -start_incremental
 
 set resized {}
+set frozen {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 2000 \
     -endpoint_path_count 1 -sort_by_slack]
@@ -100,7 +101,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
         set inst [get_cells -of_objects $pin]
         set bigger [next_drive [get_property $inst ref_name]]
         set delay [expr {$arrival - $previous}]
-        if {$bigger ne "" && $delay > $best_delay} {
+        if {$bigger ne "" && $delay > $best_delay && ![dict exists $frozen [get_full_name $inst]]} {
           set best $inst
           set best_delay $delay
           set best_master $bigger
@@ -114,18 +115,37 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
       dict set chosen [get_full_name $best] [list $best $best_master $best_pin]
     }
   }
+  # A pass that leaves the worst slack lower is undone, and its cells are
+  # not sized again.
   set changed 0
+  set undo {}
+  set before [path_slack max slow]
   dict for {name choice} $chosen {
     lassign $choice inst master pin
-    if {[get_property $pin slack_min] > $hold_floor} {
-      puts "eco: sizing $name [get_property $inst ref_name] to $master"
+    if {![dict exists $frozen $name] && [get_property $pin slack_min] > $hold_floor} {
+      lappend undo [list $name $inst [get_property $inst ref_name]]
       replace_cell $inst $master
-      dict set resized [[sta::sta_to_db_inst $inst] getName] $master
       incr changed
     }
   }
+  set after [path_slack max slow]
+  if {$changed > 0 && $after < $before} {
+    foreach change $undo {
+      lassign $change name inst master
+      replace_cell $inst $master
+      dict set frozen $name 1
+    }
+    puts [format "eco: sizing pass %d, %d paths within %.2f ns, %d cells resized and undone (%.3f ns against %.3f ns)" \
+      $pass [llength $ends] $margin $changed $after $before]
+    continue
+  }
+  foreach change $undo {
+    lassign $change name inst master
+    puts "eco: sizing $name $master to [get_property $inst ref_name]"
+    dict set resized [[sta::sta_to_db_inst $inst] getName] [get_property $inst ref_name]
+  }
   puts [format "eco: sizing pass %d, %d paths within %.2f ns, %d cells resized, slow corner setup %.3f ns" \
-    $pass [llength $ends] $margin $changed [path_slack max slow]]
+    $pass [llength $ends] $margin $changed $after]
   if {$changed == 0} {
     break
   }
@@ -134,7 +154,74 @@ size_status "after [dict size $resized] resized cells"
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $reports/5_size_setup_after.rpt
 
-# Legalization: only the resized cells may move
+# Repeaters on nets still over a slew or capacitance limit
+# A buffer beside the driver, as the first ECO round puts on such nets,
+# still drives the whole wire. Here a sg13g2_buf_8 goes halfway between the
+# driver and the middle of the loads, so that each half carries about half
+# of the wire. Clock nets are left to the tree.
+report_check_types -max_slew -max_capacitance -violators > $reports/5_size_electrical_before.rpt
+set over_nets {}
+set channel [open $reports/5_size_electrical_before.rpt]
+foreach line [split [read $channel] \n] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin [sta::find_pin [lindex $line 0]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "SIGNAL"} {
+    dict set over_nets [$db_net getName] [list $db_net $net]
+  }
+}
+close $channel
+set repeaters 0
+dict for {name nets} $over_nets {
+  lassign $nets db_net net
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x0 y0
+  } elseif {[llength [$db_net getBTerms]] == 1} {
+    lassign [[lindex [$db_net getBTerms] 0] getFirstPinLocation] found x0 y0
+  } else {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set loads 0
+  foreach pin [$db_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [$pin getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set x [expr {($x0 + $x_sum / $loads) / 2}]
+  set y [expr {($y0 + $y_sum / $loads) / 2}]
+  incr repeaters
+  set buffer_name eco_size_rep_$repeaters
+  # insert_buffer appends a number to the name given, and returns the buffer
+  set cell [insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net]
+  set repeater [sta::sta_to_db_inst $cell]
+  $repeater setPlacementStatus PLACED
+  dict set resized [$repeater getName] sg13g2_buf_8
+  puts [format "eco: sizing, repeater %s on %s at %.1f %.1f um" [$repeater getName] $name \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+size_status "after $repeaters repeaters"
+
+# Legalization: only the resized cells and the repeaters may move
 set moved {}
 if {[dict size $resized] > 0} {
   set locked {}
