@@ -297,3 +297,76 @@ The sixth found a real fault, fixed in e86c4e7 and b696bd9.
        (``make bench-probes``) shows that after an ``rst_n`` pulse of 6.3 ns
        or less the core can still take a stale toggle as a request. That is
        outside the specified pulse width and is left as it is.
+
+Review of the first routed top
+==============================
+
+The first routed top (flow of 323c4df) and its first whole sign-off run
+were read against the flow's own timing at each stage, path by path. Five
+cases follow. They are faults of the flow, not of the RTL, and each changed
+the flow of the second top build (commits 85f4598 to 3d26061).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The seam unit's pending flag reaches its clock-gate enables through 28
+       stages. Global routing estimated the path at +0.106 ns, and on
+       extracted parasitics it missed by 1.075 ns (158 endpoints): the data
+       cells came out 1.12 ns (14%) slower, with net loads up to three times
+       the estimate.
+     - major
+     - The flow's constraints slow data cells and wires by 15% at the late
+       corner, against sign-off's 5%, so every repair before routing aims at
+       that margin. The gate before detailed routing moves from -0.2 to
+       -0.5 ns to match.
+     - top sign-off, slack ``setup/func/slow_1p08V_125C``
+   * - C2
+     - On a routed database, ``repair_timing`` times each net whose driver it
+       resizes, or whose buffer it removes, on wire-load models without wire
+       (EST-0027). The top's first ECO round reported the seam paths met
+       after 32 resizes, while they still missed by about 1 ns.
+     - major
+     - A sizing round after the ECO round (``flow/eco_size.tcl``) resizes
+       with ``replace_cell``, which keeps each net's extracted parasitics,
+       undoes any pass that lowers the worst slack, and puts repeaters
+       halfway along nets still over a slew or capacitance limit. On the
+       first routed top it took setup from -1.075 to +0.059 ns with 52
+       resized cells, before rerouting. The partition's two ECO rounds have
+       the same weakness and stay unchanged in this build, since the top is
+       built on its views.
+     - top sign-off, slack and electrical; the sizing round's log
+   * - C3
+     - On the second build's first global route, ``repair_timing`` removed
+       six buffers and reported the paths met; the rerouted nets then ran
+       from one ``a22oi_1`` in the union-find crossbar to registers about
+       440 um away round an SRAM (289 fF, 3.7 ns of slew, setup -1.755 ns).
+     - major
+     - No buffer removal in the global-route repair, and a second slew and
+       capacitance pass on the routes that the timing repair left.
+     - the route stage's slack before detailed routing
+   * - C4
+     - In the shift mode ``prst_n`` is an ordinary ``pclk`` input into the
+       APB catch synchronizer of ``u_rst``, a ``clk`` register pair. It
+       missed removal by 0.295 ns at the fast corner. The flow's constraints
+       drop hold checks from ``prst_n``, as the functional mode does, so no
+       repair saw it.
+     - moderate
+     - Two delay gates ahead of both reset pins, placed by the tree stage.
+       The functional bound of one core period from the pin leaves room.
+     - top sign-off, slack ``removal/shift``
+   * - C5
+     - The top's tree script hung both record SRAMs' clock pins on the
+       output of a reducer clock gate, because it looked for a gate one level
+       up only. Gate-level simulation failed every test, and equivalence
+       named the two pins.
+     - critical
+     - The script walks through the gate's buffers, as the partition's
+       does (487646f).
+     - top sign-off, gatesim and equiv

@@ -1,4 +1,4 @@
-# Setup ECO by sizing alone, on extracted parasitics (top, after its ECO round)
+# Setup ECO by sizing, and repeaters, on extracted parasitics (the top's ECO)
 #
 # repair_timing cannot judge a change on a routed database: a net whose
 # driver it resizes or whose buffer it removes loses its extracted
@@ -13,11 +13,12 @@
 # 0.1 ns of hold slack are left alone. Only the resized cells may move in
 # legalization, and only their nets are routed again.
 #
-# Reads 5_eco1.odb and the parasitics that flow/extract.tcl wrote for it;
-# writes 5_eco.odb.
+# Reads the routed database named by ECO_INPUT (5_route at the top) and the
+# parasitics that flow/extract.tcl wrote for it; writes 5_eco.odb.
 
 source flow/libs.tcl
-read_db build/$level/5_eco1.odb
+set input $::env(ECO_INPUT)
+read_db build/$level/$input.odb
 keep_plan_flops
 source $kit/setRC.tcl
 set block [ord::get_db_block]
@@ -25,7 +26,7 @@ set reports build/$level/reports
 file mkdir $reports
 
 foreach corner $corners {
-  read_spef -corner $corner build/$level/5_eco1_$corner.spef
+  read_spef -corner $corner build/$level/${input}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc

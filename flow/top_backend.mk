@@ -36,19 +36,18 @@ top-route: top-cts
 
 # Timing and electrical ECO on extracted parasitics
 # Each detailed route takes most of an hour at the top, against ten minutes
-# in the partition, so the top runs the ECO's first round only (long nets,
-# slew, capacitance, hold and setup), and then a sizing round that times each
-# change on the extraction of its input (flow/eco_size.tcl), whose output is
-# the ECO's database.
-TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco.tcl flow/eco_size.tcl \
+# in the partition, so the top runs one round: the sizing round of
+# flow/eco_size.tcl, which times every change on the extraction of the routed
+# top and puts repeaters on the nets over their limits. The partition's
+# rounds of flow/eco.tcl repair with repair_timing, whose changes at the top
+# were timed on wire-load models (design review C2).
+TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco_size.tcl \
                  $(TOP_SDC) constraints/region_extractor.func.sdc $(TOP_VIEWS)
 top-eco: top-route
 	@if flow/stamp.sh check $(TOP)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
 	  EXTRACT_STAGE=5_route $(call session,$(TOP)/5_extract.log,flow/extract.tcl) && \
-	  ECO_ROUND=1 $(call session,$(TOP)/5_eco1.log,flow/eco.tcl) && \
-	  EXTRACT_STAGE=5_eco1 $(call session,$(TOP)/5_extract1.log,flow/extract.tcl) && \
-	  $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
-	  grep -h 'eco:' $(TOP)/5_eco1.log $(TOP)/5_size.log | grep -v 'eco: sizing u_' && \
+	  ECO_INPUT=5_route $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
+	  grep -h 'eco:' $(TOP)/5_size.log | grep -v 'eco: sizing u_' && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
 # Final database, DEF and netlist, then the GDS streamed from the DEF with

@@ -89,3 +89,26 @@ the typical corner against 150 ps. A split of that leaf, and recovery repair,
 are the next ECO work. The top of this session was placed, given its tree
 and routed on the views of the 323c4df partition, and finished on those of
 ce5f276 (see the top's route record).
+
+Both rounds repair with ``repair_timing`` on a routed database, which times
+every net whose driver it resizes on wire-load models without wire
+(EST-0027), so a round can report a path met that the extraction still
+misses. The top's flow now ends its ECO with a sizing round that keeps the
+extracted parasitics (``flow/eco_size.tcl``, design review C2). As an
+experiment, not as a flow stage, that round was run on this partition's
+final database and its own extraction, with the detailed route left out
+(``ECO_SIZE_NO_ROUTE=1``, 4 threads)::
+
+   eco: sizing before, slow corner setup -0.021 ns, fast corner hold 0.055 ns, 1 slew, 1 capacitance violations
+   eco: sizing fanout7764 sg13g2_buf_1 to sg13g2_buf_2
+   eco: sizing pass 1, 9 paths within 0.05 ns, 1 cells resized, slow corner setup 0.058 ns
+   eco: sizing, repeater u_feat/eco_size_rep_17796 on u_feat/net7754 at 787.9 359.2 um
+   eco: sizing, repeater eco_size_rep_27797 on net6522 at 336.8 278.1 um
+   eco: sizing, 6 nets rerouted
+
+One resized buffer on the reset tree meets the recovery check on the
+extraction, and the two repeaters sit on the two nets over their limits.
+The round is not part of the partition's flow in this build, because the
+top is built on the partition's present views and any partition change
+would send the top back to its floorplan. Adding it, and splitting the far
+clock leaf, is the next partition build.
