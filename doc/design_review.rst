@@ -333,8 +333,9 @@ the flow of the second top build (commits 85f4598 to 3d26061).
        (EST-0027). The top's first ECO round reported the seam paths met
        after 32 resizes, while they still missed by about 1 ns.
      - major
-     - A sizing round after the ECO round (``flow/eco_size.tcl``) resizes
-       with ``replace_cell``, which keeps each net's extracted parasitics,
+     - The top's ECO is now one sizing round (``flow/eco_size.tcl``) in
+       place of ``flow/eco.tcl``. It resizes with ``replace_cell``, which
+       keeps each net's extracted parasitics,
        undoes any pass that lowers the worst slack, and puts repeaters
        halfway along nets still over a slew or capacitance limit. On the
        first routed top it took setup from -1.075 to +0.059 ns with 52
