@@ -1,6 +1,69 @@
-===========================================================
-region_extractor: from an empty build to the first sign-off
-===========================================================
+=======================================
+region_extractor: two builds of the top
+=======================================
+
+The top has been built twice from its synthesized netlist, each time on the
+partition views of the flow of ce5f276 or its predecessor, with every stage
+on 8 threads. The second build (flows of 85f4598 to e99b49e) took up the
+faults that the first build's sign-off run showed (design review, "Review of
+the first routed top"). Its record comes first; the first build's follows
+unchanged.
+
+Second build
+============
+
+Synthesis was unchanged (28,786 cells). The floorplan, scan and placement
+reran because the partition views had changed since the first build::
+
+   floorplan: outline 2815.68 x 2748.06 um, spine 699.30 um, channel 29.76 um
+   scan: 9188 scan flops, 12 synchronizer first stages left plain, 445 clock gates on scan_en
+   place: slow corner WNS 0.582 ns, TNS 0.000 ns
+
+The flow's constraints now slow data cells and wires by 15% at the late
+corner (design review C1), so every flow slack below is read against that
+derate, about 0.8 ns harsher than sign-off's on a 9 ns path.
+
+Clock tree. Both record SRAMs now hang on a leaf of the free clock
+(``clknet_4_14__leaf_clk``) instead of a reducer clock gate (487646f), and
+two delay gates stand ahead of the APB catch synchronizer's reset pins
+(design review C4)::
+
+   cts: u_reducer/u_rec_lo/u_macro on clknet_4_14__leaf_clk, 0.559 ns ahead of its 70 registers at the fast corner
+   cts: u_reducer/u_rec_hi/u_macro on clknet_4_14__leaf_clk, 0.562 ns ahead of its 57 registers at the fast corner
+   cts: two delay gates ahead of 2 reset pins of u_rst/u_apb_catch_sync
+   cts: slow corner setup -0.153 ns, hold 0.083 ns
+   cts: fast corner setup 2.172 ns, hold 0.077 ns
+   cts: slow corner clk latency 4.099 ns (3.758 to 4.484), skew 0.726 ns, 8808 registers
+
+Global route, first attempt. Repair on the global routes removed six
+buffers and reported the paths met, and the stage stopped at its gate::
+
+   route: global route, slow corner setup -1.404 ns, fast corner hold -0.271 ns before repair
+   route: global route, slow corner setup -1.755 ns (TNS -3.041), hold 0.125 ns
+   route: timing too far off for detailed routing
+
+The worst path ran from ``u_union_find/u_xbar/_1429_`` (``a22oi_1``) to
+``u_xbar/req_a[9]``, about 440 um apart round an SRAM, with 289 fF and
+3.7 ns of slew (design review C3). Second attempt, without buffer removal
+and with a second slew pass, inside the gate of -0.5 ns::
+
+   route: global route, slow corner setup -0.372 ns (TNS -2.162), hold 0.125 ns
+   route: global route, fast corner setup 2.163 ns (TNS 0.000), hold 0.071 ns
+
+Global routing had no overflow (Metal2 61.9%, Metal3 57.7%, Metal4 39.8%,
+Metal5 35.4% used, 6.54 m of wire). With antenna repair on the global
+routes at a margin of 50% (20% before), the first detailed route still left
+58 nets over the antenna rule, mostly reducer input nets, then 10, so the
+stage ran three detailed routes again (violations by pass: 26,654 to 0 in
+17 passes; 4,483 to 0 in 20; 1,071 to 0). The slow passes were again the
+ones with a few dozen Metal5 shorts in one region, up to 10 minutes a pass
+on about one core. The global-route antenna repair uses jumpers as well as
+diodes at the top, and the detailed routes did not keep the jumpers' layers;
+the partition, which repairs with diodes only, ends its route without
+antenna rounds.
+
+First build
+===========
 
 The top was built from an empty build folder with ``make top-final`` on the
 flow of 323c4df, after the partition had been taken to its views by the same
@@ -14,7 +77,7 @@ those newer views. A later ``make`` rebuilds the top from its floorplan on
 them, since every top stage counts the views' content.
 
 Floorplan to clock tree
-=======================
+-----------------------
 
 ::
 
@@ -34,7 +97,7 @@ previous build (design review R13) met this time, since the worst setup
 after the tree is +0.116 ns. What changed on that path was not traced.
 
 Global and detailed route
-=========================
+-------------------------
 
 Global routing after the 1,311 partition-edge diodes ended without overflow
 (Metal2 61.2%, Metal3 57.4%, Metal4 39.3%, Metal5 34.5% used, 6.43 m of
@@ -64,7 +127,7 @@ of 1,255 and 1,254 flops, two top chains of 4,401 on ``clk`` and one of 386
 on ``pclk``, 19,224 scan flops in all.
 
 Final stage and the first whole sign-off
-========================================
+----------------------------------------
 
 The route stage ended with 0 violations and 0 antenna faults after three
 antenna rounds (44, 7 and 1 nets)::
