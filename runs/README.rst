@@ -177,6 +177,17 @@ top, without the partitions.
      - 28,786 (synthesized)
      - 804,614 (synthesized)
      - placed +0.523, after the tree +0.116 and +0.079 hold; antenna rounds rerun the router
+   * - 85f4598 to e99b49e
+     - region_extractor
+     - second build: floorplan to detailed route, flow slack under the 15% data derate
+     - -0.372 (global route, derated)
+     - -2.162 (derated)
+     - +0.071 (global route)
+     - 0
+     - 0 after three antenna rounds (58, 10, 2 nets)
+     - 28,786 (synthesized)
+     - 804,614 (synthesized)
+     - first global-route attempt stopped at -1.755 ns after buffer removal (design review C3)
 
 Records
 =======
@@ -193,4 +204,4 @@ Records
 * ``tile_labeler_final.rst``: the partition's timing ECO and final database.
 * ``tile_labeler_signoff.rst``: the partition's whole sign-off.
 * ``tile_labeler_eco.rst``: the two ECO rounds and the long-net buffers.
-* ``region_extractor_flow.rst``: the top from an empty build folder to its first whole sign-off.
+* ``region_extractor_flow.rst``: both builds of the top, the first to its first whole sign-off.

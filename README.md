@@ -15,15 +15,14 @@ tile features into per-defect records. Each partition holds four SRAMs and the t
 four more. The pixel buffer of every tile is rebanked on two 512x64 macros, since
 the memory release withdrew the 1024x64 shape of the original plan.
 
-![Placed top (flow of 323c4df): four partitions around the spine, parent banks west of the centre, record halves at the east end](runs/region_extractor_placed.png)
+![Placed top (first build, flow of 323c4df): four partitions around the spine, parent banks west of the centre, record halves at the east end](runs/region_extractor_placed.png)
 
 ![Routed partition (flow of ce5f276): SRAM column on the west, logic column on the east](runs/tile_labeler_routed.png)
 
 ## Status
 
 Not signed off. The RTL is frozen at b696bd9 with the outlines of both levels
-(doc/specification.rst, RTL freeze). The figures below come from one build
-of both levels from an empty build folder.
+(doc/specification.rst, RTL freeze).
 
 The partition is routed, closed by two scripted ECO rounds on extracted
 parasitics, and its whole sign-off run (flow of ce5f276, run record
@@ -33,23 +32,28 @@ simulation, coverage and mutants, and three are open in `signoff/pending`
 (reset recovery -0.025 ns on five registers, clock slew 417 ps on six pins
 at typical, one SRAM pin 3 ps over its slew limit and one 344 fF output).
 
-The top was placed, given its clock trees and routed on the partition's
-views (flow of 323c4df, run record `runs/region_extractor_flow.rst`) to 0
-router violations and 0 antenna faults. Its two ECO rounds were still running
-at the last commit. The routed top was taken to its final database and GDS
-without the ECO for a first whole sign-off run, whose finished checks are in
-the table below as "routed top". That run found the top's worst fault: both
-record SRAMs were clocked from behind a reducer clock gate, so its gate-level
-simulation reads unwritten feature words, and the equivalence check names
-those two clock pins as the only difference. The tree script is fixed (487646f)
-and the top has not been rebuilt with it. The other misses of that run
-(setup on the seam unit's clock-gate enables, shift-mode removal on
-`prst_n`, slew and capacitance) stand in `signoff/pending`.
+The top has been built twice on that partition's views (run record
+`runs/region_extractor_flow.rst`). The first build (flow of 323c4df) was
+routed clean and given a whole sign-off run without its ECO; that run found
+the faults listed in the design review under "Review of the first routed
+top" (C1 to C5), among them record SRAMs clocked behind a reducer clock gate
+and a 1.075 ns setup miss that the flow's estimates had not shown. The
+second build (flows of 85f4598 to e99b49e) carries the fixes: a 15% data
+derate in the flow's constraints, no buffer removal at global route, two
+delay gates for shift removal on `prst_n`, the SRAM clock hanging fix, and
+an ECO that sizes on the extracted parasitics. It routed to 0 router
+violations with one antenna net left. Its extraction reads setup -2.800 ns
+at the slow corner, on crossbar nets of up to 371 fF whose routes run about
+440 um round an SRAM, and hold -0.033 ns at the fast corner; the sizing ECO
+brought setup to -2.000 ns by sizing alone before its 42 repeaters, whose
+effect shows only after rerouting. The ECO's route, the final stage and the
+second build's whole sign-off were running at this commit; the table below
+still gives the first build's sign-off figures for the top.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. Routed top before its ECO, sign-off: func setup -1.075 ns slow (seam unit's clock-gate enables, 158 endpoints), flat timing the same; flow estimates before that: placed +0.523 ns, after the tree +0.116 ns, at global route +0.073 ns. | partition sign-off (flow ce5f276); top sign-off of the routed top and `make flat-timing` (flow 323c4df, configuration 4e7f38d); top flow logs |
-| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. Routed top before its ECO, flat: func hold +0.030 ns fast, +0.041 ns slow; shift removal on `prst_n` -0.295 ns fast, -0.257 ns slow (sign-off and flat agree). | same |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. First top build, routed, before its ECO, sign-off: func setup -1.075 ns slow (seam unit's clock-gate enables, 158 endpoints), flat timing the same; flow estimates before that: placed +0.523 ns, after the tree +0.116 ns, at global route +0.073 ns. | partition sign-off (flow ce5f276); top sign-off of the routed top and `make flat-timing` (flow 323c4df, configuration 4e7f38d); top flow logs |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. First top build, routed, before its ECO, flat: func hold +0.030 ns fast, +0.041 ns slow; shift removal on `prst_n` -0.295 ns fast, -0.257 ns slow (sign-off and flat agree). | same |
 | patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16 | top testbench, signoff bench |
 | tile interval at most 2,560 cycles | 2,144 | partition sign-off bench (ce5f276) |
 | pixel read latency at most 4 cycles | 3 | partition sign-off bench (ce5f276) |
@@ -60,38 +64,42 @@ and the top has not been rebuilt with it. The other misses of that run
 | coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches), top 99.5/99.5% | sign-off coverage (partition ce5f276, top 88ac24f) |
 | mutants 85% caught, 70% in control logic | partition 29/30 and 20/20, top 27/30 and 18/20 | sign-off mutants (partition ce5f276, top 88ac24f); survivors in `tb/README.rst` |
 | static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS) with ideal supplies at its pins; top: its sign-off run had not reached the IR check | partition sign-off |
-| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top (routed, before its ECO): LVS clean with the partitions and SRAMs as black boxes, router 0 violations and 0 antenna faults, sign-off DRC had not finished | partition sign-off |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top (first build, routed, before its ECO): LVS clean with the partitions and SRAMs as black boxes, router 0 violations and 0 antenna faults, sign-off DRC had not finished | partition sign-off |
 | power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs) | partition sign-off |
-| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top: 11 chains (19,224 scan flops with the partitions), shift passes on the routed top's final netlist | `make scan-tile`, `make scan-top` |
-| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top: 5 control outputs known from cycle 4 through 3 resets on the routed top's final netlist | `make xcheck-tile`, `make xcheck-top` |
+| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top: 11 chains (19,224 scan flops with the partitions), shift passes on the first build's routed top | `make scan-tile`, `make scan-top` |
+| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top: 5 control outputs known from cycle 4 through 3 resets on the first build's routed top | `make xcheck-tile`, `make xcheck-top` |
 
 ## Open items
 
-- The top must be rebuilt from its clock tree with the fixed SRAM hanging
-  (487646f), and then from its floorplan anyway, since the partition views
-  changed under it. Its routing stage spends most of its time in antenna
-  rounds: three were needed here, each rerunning the detailed router from its
-  first pass (about 35 minutes, most of it in one region with Metal5 shorts,
-  which was not located). Its ECO rounds, the sign-off of the ECO'd top, its
-  IR share and the remaining checks of the first top run (DRC, IR and
-  power still running at the last commit) are open.
-- Top misses of the first run, in `signoff/pending`: setup -1.075 ns on the
-  seam unit's clock-gate enables (158 endpoints), shift-mode removal on
-  `prst_n` (-0.295 ns), 10 slew and 19 capacitance pins, the record SRAMs'
-  clock slew 5 ps over at typical, parent-bank outputs driving up to 92.5 fF
-  against 64 fF, and the partition LEF difference.
-- The flat-timing script counts 1,199 dangling drivers (clock-tree dummy
-  loads, unused SRAM outputs, unread APB inputs) as missing parasitics, and
-  so fails for that reason as well as for the slack; it should leave
-  drivers without loads out.
+- Top, second build: the ECO's route, final stage, whole sign-off
+  (`signoff run signoff/region_extractor.toml --record`), flat timing, IR
+  share, scan and four-state checks on its final netlist, and `make
+  handoff`. The signoff/pending rows for the top still describe the first
+  build's run.
+- Top timing: the union-find crossbar registers `u_xbar/req_a` and `req_b`
+  were placed about 440 um from the gates that drive them, across an SRAM,
+  and every global route estimate has missed those wires by a factor of two
+  or more. A placement fix (a region for the crossbar with its registers,
+  or the registers beside their drivers) is the next top build; the derate
+  and the sizing ECO do not reach a 3.5 ns stage.
+- Top routing: each detailed route has a region with a few dozen Metal5
+  shorts that takes up to 10 minutes a pass on about one core, and the
+  global-route antenna repair with jumpers left 58, then 10, then 2 nets
+  for three more detailed routes; the partition repairs with diodes only
+  and needs none. The region was not located.
 - The partition's open sign-off items (`signoff/pending`): reset recovery
   -0.025 ns on five fill-unit registers, 417 ps of clock slew on six pins
   behind one leaf buffer that serves registers 600 um apart, and one SRAM
-  pin and one output just over their slew and capacitance limits. A split of
-  that clock leaf and a third ECO round are the next partition work.
-- The top of this build was placed and routed on the partition views of the
-  flow of 323c4df, and the partition was then finished again on the flow of
-  ce5f276. `make` from this commit rebuilds the top on the newer views.
+  pin and one output just over their slew and capacitance limits. The
+  sizing round, run on the final partition as an experiment, met the
+  recovery check with one resized buffer and put repeaters on both nets
+  (`runs/tile_labeler_eco.rst`); it is not in the partition's flow, since
+  any partition change sends the top back to its floorplan. A split of the
+  far clock leaf is still to be written.
+- The partition's two ECO rounds repair with `repair_timing`, which times
+  the nets it changes on wire-load models (design review C2).
+- `make signoff` and `make handoff` have not run end to end from a clean
+  checkout; the stages were run by hand from an empty build folder.
 - Surviving mutants are listed with their reasons in `tb/README.rst`.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
