@@ -62,6 +62,43 @@ diodes at the top, and the detailed routes did not keep the jumpers' layers;
 the partition, which repairs with diodes only, ends its route without
 antenna rounds.
 
+ECO. The routed top's extraction (``flow/extract.tcl``) read worse than any
+estimate before it, and the sizing round (``flow/eco_size.tcl``, design
+review C2) took it part of the way::
+
+   eco: sizing before, slow corner setup -2.800 ns, fast corner hold -0.033 ns, 49 slew, 29 capacitance violations
+   eco: sizing pass 1, 183 paths within 0.05 ns, 8 cells resized, slow corner setup -2.553 ns
+   eco: sizing pass 20, 25 paths within 0.05 ns, 6 cells resized and undone (-2.021 ns against -2.000 ns)
+   eco: sizing after 124 resized cells, slow corner setup -2.000 ns, fast corner hold -0.033 ns, 46 slew, 27 capacitance violations
+   eco: sizing after 42 repeaters, slow corner setup -1.877 ns, fast corner hold -0.033 ns, 27 slew, 27 capacitance violations
+   eco: sizing, 342 nets rerouted
+   eco: sizing, 0 DRC violations, 0 antenna violations after the route and 2 repair rounds
+
+These figures are on sign-off's functional constraints (5% derate). The
+worst paths all end at the union-find crossbar's request registers
+(``u_xbar/req_a`` and ``req_b``): an ``a22oi_1`` in the crossbar drives a
+register about 440 um away, and its routed net holds 290 to 371 fF, with
+3.5 ns of delay in that one stage. The crossbar's logic sits beside the
+queues, its registers beside the SRAM address pins they feed, and the two
+parent banks lie between them in the spine. An ``a22oi_1`` has no larger
+drive to size to, and the repeater halfway along each such net still left
+290 fF ahead of it after rerouting, since the route to the halfway point
+goes round the bank. The detailed route of the 342 nets took 3,212
+violations to 0 and two antenna rounds (13 nets, then 1), about 85 minutes.
+
+Final stage, on the flow's constraints (15% data derate)::
+
+   final: slow corner setup -2.040 ns (TNS -85.556), hold 0.055 ns
+   final: fast corner setup 2.086 ns (TNS 0.000), hold -0.031 ns
+   final: slow corner clk latency 4.083 ns (3.589 to 4.662), skew 1.073 ns
+   final: 46743 cells without fill, 0 antenna violations
+   gds_check: 83273 of 83273 components, 457205 of 457205 vias, 8 empty cells
+
+The worst final path is ``u_engine0/sweep_busy`` to ``u_xbar/req_a[2]``,
+with 3.12 ns in ``u_xbar/_1318_`` (``a22oi_1``, 290 fF) ahead of its
+repeater. The layout picture of this database is
+``runs/region_extractor_routed.png``.
+
 First build
 ===========
 
