@@ -42,40 +42,55 @@ second build (flows of 85f4598 to e99b49e) carries the fixes: a 15% data
 derate in the flow's constraints, no buffer removal at global route, two
 delay gates for shift removal on `prst_n`, the SRAM clock hanging fix, and
 an ECO that sizes on the extracted parasitics. It routed to 0 router
-violations with one antenna net left. Its extraction reads setup -2.800 ns
-at the slow corner, on crossbar nets of up to 371 fF whose routes run about
-440 um round an SRAM, and hold -0.033 ns at the fast corner; the sizing ECO
-brought setup to -2.000 ns by sizing alone before its 42 repeaters, whose
-effect shows only after rerouting. The ECO's route, the final stage and the
-second build's whole sign-off were running at this commit; the table below
-still gives the first build's sign-off figures for the top.
+violations and 0 antenna faults after its ECO (46,743 cells without fill).
+
+A sign-off run of the second build with the checks that the first build had
+failed, and the layout checks (`--only slack,electrical,clocks,macros,equiv,
+rtl,gatesim,structure,crossings,antenna,routing,ir,power,levels,placement,grid`,
+build/signoff/region_extractor.quick) gives: equivalence, the RTL
+comparison, gate-level simulation and the macro views now pass, as do
+structure, crossings, placement, grid, antenna, power and IR; the shift
+removal miss is gone. Open: func setup -1.033 ns at the slow corner on 12
+endpoints, all crossbar request registers driven across a parent bank; hold
+-0.031 ns at the fast corner on one clock-gate enable; 4 slew pins on those
+crossbar nets and one SRAM output at 68.3 fF against 64 fF; 8 clock pins at
+615 ps of slew at typical behind one reducer leaf buffer that stands 230 to
+430 um from its registers. The rows of `signoff/pending` that named the
+first build's equivalence, RTL, gate-level and macro misses were still in
+place during that run, so those four checks fail on "nothing fails under
+the pending row"; the rows are removed in this commit. The second build's
+whole run (`signoff run signoff/region_extractor.toml -j 8 --record`) was
+running at this commit.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. First top build, routed, before its ECO, sign-off: func setup -1.075 ns slow (seam unit's clock-gate enables, 158 endpoints), flat timing the same; flow estimates before that: placed +0.523 ns, after the tree +0.116 ns, at global route +0.073 ns. | partition sign-off (flow ce5f276); top sign-off of the routed top and `make flat-timing` (flow 323c4df, configuration 4e7f38d); top flow logs |
-| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. First top build, routed, before its ECO, flat: func hold +0.030 ns fast, +0.041 ns slow; shift removal on `prst_n` -0.295 ns fast, -0.257 ns slow (sign-off and flat agree). | same |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. Top, second build: func setup -1.033 ns slow (12 endpoints, crossbar registers), +1.644 ns typical, +2.154 ns fast; shift setup +8.94 ns slow. First build, before its ECO: -1.075 ns slow (158 endpoints). | partition sign-off (flow ce5f276); top: sign-off run `region_extractor.quick` of the second build (flow e99b49e), first build's whole run (flow 323c4df) |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. Top, second build: -0.031 ns fast (one clock-gate enable in the seam queue), +0.055 ns slow, both modes; the first build's shift removal miss on `prst_n` (-0.295 ns) is gone. | same |
 | patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16 | top testbench, signoff bench |
 | tile interval at most 2,560 cycles | 2,144 | partition sign-off bench (ce5f276) |
 | pixel read latency at most 4 cycles | 3 | partition sign-off bench (ce5f276) |
 | partition outline, 52% utilization | 1,372.80 x 1,005.48 um die, 1,363.20 x 997.92 um core, 52.4% at the floorplan, 60.7% routed (cells and SRAMs) | partition sign-off, `make outlines` |
 | top outline near-square, channels at most 30 um | 2,815.68 x 2,748.06 um (aspect 1.025), spine 699.30 um, channels 29.76 um | `make outlines` on the placed top |
 | partition size (estimate 14,000 placed cells) | 14,943 placed, 9,007 synthesized (8,095 logic cells, 2,509 flops) | partition sign-off |
-| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops; 45,954 placed cells without fill in the routed top | top synthesis at b696bd9 |
+| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops; 46,743 placed cells without fill in the second build's routed top | top synthesis at b696bd9 |
 | coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches), top 99.5/99.5% | sign-off coverage (partition ce5f276, top 88ac24f) |
 | mutants 85% caught, 70% in control logic | partition 29/30 and 20/20, top 27/30 and 18/20 | sign-off mutants (partition ce5f276, top 88ac24f); survivors in `tb/README.rst` |
-| static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS) with ideal supplies at its pins; top: its sign-off run had not reached the IR check | partition sign-off |
-| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top (first build, routed, before its ECO): LVS clean with the partitions and SRAMs as black boxes, router 0 violations and 0 antenna faults, sign-off DRC had not finished | partition sign-off |
-| power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs) | partition sign-off |
-| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top: 11 chains (19,224 scan flops with the partitions), shift passes on the first build's routed top | `make scan-tile`, `make scan-top` |
-| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top: 5 control outputs known from cycle 4 through 3 resets on the first build's routed top | `make xcheck-tile`, `make xcheck-top` |
+| static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS); top, second build 0.111% (VDD), 0.119% (VSS), both with ideal supplies at the level's top-metal pins; shared 0.186% and 0.203% | partition sign-off, `region_extractor.quick`, `make ir-share` |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top, second build: router 0 violations, 0 antenna faults, sign-off DRC and LVS in its whole run (running at this commit); first build: LVS clean with the partitions and SRAMs as black boxes | partition sign-off; top flow logs |
+| power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs); top 107.7 mW with the four partitions at 19.23 mW each (80.2 mW in macros, 16.8 mW clock) | partition sign-off, `region_extractor.quick` |
+| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top, second build: 11 chains (19,224 scan flops with the partitions), 4,417 shifts, passes on its final netlist | `make scan-tile`, `make scan-top` |
+| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top, second build: 5 control outputs known from cycle 4 through 3 resets on its final netlist | `make xcheck-tile`, `make xcheck-top` |
 
 ## Open items
 
-- Top, second build: the ECO's route, final stage, whole sign-off
-  (`signoff run signoff/region_extractor.toml --record`), flat timing, IR
-  share, scan and four-state checks on its final netlist, and `make
-  handoff`. The signoff/pending rows for the top still describe the first
-  build's run.
+- Top, second build: its whole sign-off run (`signoff run
+  signoff/region_extractor.toml --record`, with DRC and LVS) was running at
+  this commit, and `make handoff` has not run. Misses of its partial run, in
+  `signoff/pending`: setup -1.033 ns (12 crossbar endpoints), hold
+  -0.031 ns (one endpoint), 4 slew pins and one SRAM output load, 8 clock
+  pins at 615 ps of slew behind one reducer leaf buffer 230 to 430 um from
+  its registers (the top's ECO has no clock-leaf move; the partition's
+  first ECO round has one).
 - Top timing: the union-find crossbar registers `u_xbar/req_a` and `req_b`
   were placed about 440 um from the gates that drive them, across an SRAM,
   and every global route estimate has missed those wires by a factor of two
