@@ -188,6 +188,17 @@ top, without the partitions.
      - 28,786 (synthesized)
      - 804,614 (synthesized)
      - first global-route attempt stopped at -1.755 ns after buffer removal (design review C3)
+   * - e99b49e
+     - region_extractor
+     - second build: sizing ECO, final, partial sign-off (region_extractor.quick)
+     - -1.033
+     - -2.484
+     - -0.031
+     - 0
+     - 0 (router), sign-off DRC in the whole run
+     - 46,743 (placed, without fill)
+     - 1,164,800 (sign-off figure cell_area_um2)
+     - equiv, rtl, gatesim, macros, IR, power pass; 12 crossbar endpoints miss setup; clock slew at one reducer leaf
 
 Records
 =======

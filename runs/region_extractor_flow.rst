@@ -99,6 +99,57 @@ with 3.12 ns in ``u_xbar/_1318_`` (``a22oi_1``, 290 fF) ahead of its
 repeater. The layout picture of this database is
 ``runs/region_extractor_routed.png``.
 
+Sign-off of the second build. A run with the checks that the first build
+had failed and the layout checks (``signoff run
+signoff/region_extractor.toml --only slack,electrical,clocks,macros,equiv,
+rtl,gatesim,structure,crossings,antenna,routing,ir,power,levels,placement,grid
+-j 6 --out build/signoff/region_extractor.quick``, 13 minutes)::
+
+   PASS  placement, structure, grid, crossings, antenna, power, ir
+   FAIL  equiv, macros, gatesim, rtl   each only "nothing fails under the pending row ...: remove the row"
+   OPEN  electrical   slew/func/slow_1p08V_125C: 4 pins over; worst u_union_find/u_xbar/eco_size_rep_1626837/A 3.742 ns (at most 2.507)
+                      capacitance/func/slow_1p08V_125C: 1 pins over; worst u_union_find/u_uf_bank1/u_macro/A_DOUT[5] 68.33 fF (at most 64)
+   OPEN  slack        setup/func/slow_1p08V_125C: -1.0332 ns, u_union_find/u_engine0/sweep_busy$_DFF_PN1_/Q to u_union_find/u_xbar/req_a[2]$_DFFE_PN0P_/D; 12 of 19429 endpoints miss, by 2.484 ns in all
+                      hold/func/fast_1p32V_m40C: -0.030664 ns, u_union_find/u_seam_queue/write_pointer$_DFFE_PN0P_/Q to u_union_find/u_seam_queue/_78_/GATE; 1 of 19123 endpoints miss
+   FAIL  clocks       slew/func/typ_1p20V_25C: 614.91 ps (at most 150), u_reducer/in_label[0]$_DFFE_PN0P_/CLK; 8 of 9200 pins over
+   OPEN  levels       tile_labeler: build/signoff/tile_labeler.full/report.json says OPEN
+   figures: power_mw=107.7 setup_slack_ns=-1.0332 hold_slack_ns=-0.030689
+
+So the five faults of the first build's run (C1 to C5) are gone from this
+one: the seam paths meet, the shift removal on ``prst_n`` meets, and the
+record SRAMs' clocks, and with them equivalence, the RTL comparison and
+gate-level simulation, pass. The setup miss moved to the crossbar registers
+described above. The eight slow clock pins hang on
+``clkbuf_4_12__f_u_reducer/_2982_`` at (1267.2, 1459.1) um, while its seven
+registers stand at x 1,493 to 1,699 um, 230 to 430 um away; the partition's
+first ECO round moves such leaves, the top's ECO does not.
+
+Timing figures of that run by corner: func setup -1.033 ns slow, +1.644 ns
+typical, +2.154 ns fast; func hold +0.055 ns slow, +0.047 ns typical,
+-0.031 ns fast; shift setup +8.938 ns slow, hold as in func. Power 107.7 mW
+at typical (80.2 mW in the partitions and SRAMs, 16.8 mW clock); static IR
+drop 0.111% on VDD and 0.119% on VSS with ideal supplies at the top's
+TopMetal2 pins, and with the partition's 0.075% and 0.084%, ``make ir-share
+CHECKS_TOP_FULL=build/signoff/region_extractor.quick`` passes at 0.186% and
+0.203%.
+
+Flat timing (``make flat-timing CHECKS_TOP_FULL=build/signoff/region_extractor.quick``,
+four sessions) agrees with the hierarchical figures in the functional mode
+(setup -1.033 ns slow, hold +0.055 ns slow and -0.031 ns fast) and finds no
+loaded driver without parasitics (1,194 dangling drivers left out). In the
+shift mode it finds removal misses on ``rst_n`` that the hierarchical run
+does not: into ``u_rst/u_core_catch_sync`` (a ``pclk`` pair) -0.238 ns and
+into ``u_rst/u_core_sync`` -0.085 ns at the slow corner, -0.093 ns at the
+fast one, where the hierarchical run reads +0.055 ns. The flat path starts
+at an input delay of 3.556 ns, the mean clock arrival that the constraints
+take as the port's reference; the two runs take that mean over different
+registers. Which reference the chip's scan tester meets was not settled.
+
+Scan shift (``make scan-top``: 11 chains, 4,417 shifts) and the four-state
+check (``make xcheck-top`` with both final netlists: 5 control outputs
+known from cycle 4 through 3 resets) pass on this build's final netlist.
+The whole sign-off run (``-j 8 --record``) was started on the same database.
+
 First build
 ===========
 
