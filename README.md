@@ -85,7 +85,9 @@ running at this commit.
 
 - Top, second build: its whole sign-off run (`signoff run
   signoff/region_extractor.toml --record`, with DRC and LVS) was running at
-  this commit, and `make handoff` has not run. Misses of its partial run, in
+  this commit. `make handoff` ran end to end on this build (top views one
+  corner a session; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+  in `build/handoff`). Misses of its partial run, in
   `signoff/pending`: setup -1.033 ns (12 crossbar endpoints), hold
   -0.031 ns (one endpoint), 4 slew pins and one SRAM output load, 8 clock
   pins at 615 ps of slew behind one reducer leaf buffer 230 to 430 um from
@@ -113,8 +115,9 @@ running at this commit.
   far clock leaf is still to be written.
 - The partition's two ECO rounds repair with `repair_timing`, which times
   the nets it changes on wire-load models (design review C2).
-- `make signoff` and `make handoff` have not run end to end from a clean
-  checkout; the stages were run by hand from an empty build folder.
+- `make signoff` has not run end to end from a clean checkout; the stages
+  were run by hand, the partition from an empty build folder in the previous
+  session and the top from its floorplan in this one.
 - Surviving mutants are listed with their reasons in `tb/README.rst`.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
