@@ -76,7 +76,7 @@ running at this commit.
 | coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches), top 99.5/99.5% | sign-off coverage (partition ce5f276, top 88ac24f) |
 | mutants 85% caught, 70% in control logic | partition 29/30 and 20/20, top 27/30 and 18/20 | sign-off mutants (partition ce5f276, top 88ac24f); survivors in `tb/README.rst` |
 | static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS); top, second build 0.111% (VDD), 0.119% (VSS), both with ideal supplies at the level's top-metal pins; shared 0.186% and 0.203% | partition sign-off, `region_extractor.quick`, `make ir-share` |
-| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top, second build: router 0 violations, 0 antenna faults, sign-off DRC and LVS in its whole run (running at this commit); first build: LVS clean with the partitions and SRAMs as black boxes | partition sign-off; top flow logs |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top, second build: router 0 violations, 0 antenna faults, LVS clean (12 of 12 items, the partitions and the kit's SRAMs as black boxes), sign-off DRC still running in its whole run at this commit | partition sign-off; top whole run of the second build (`region_extractor.full`, LVS finished) |
 | power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs); top 107.7 mW with the four partitions at 19.23 mW each (80.2 mW in macros, 16.8 mW clock) | partition sign-off, `region_extractor.quick` |
 | scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top, second build: 11 chains (19,224 scan flops with the partitions), 4,417 shifts, passes on its final netlist | `make scan-tile`, `make scan-top` |
 | no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top, second build: 5 control outputs known from cycle 4 through 3 resets on its final netlist | `make xcheck-tile`, `make xcheck-top` |
