@@ -160,6 +160,27 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
 # still drives the whole wire. Here a sg13g2_buf_8 goes halfway between the
 # driver and the middle of the loads, so that each half carries about half
 # of the wire. Clock nets are left to the tree.
+# Macro outlines with a margin of 5 um, partitions included
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin_dbu [ord::microns_to_dbu 5]
+    lappend macro_boxes [list [expr {[$box xMin] - $margin_dbu}] [expr {[$box yMin] - $margin_dbu}] \
+                              [expr {[$box xMax] + $margin_dbu}] [expr {[$box yMax] + $margin_dbu}]]
+  }
+}
+proc on_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 report_check_types -max_slew -max_capacitance -violators > $reports/5_size_electrical_before.rpt
 set over_nets {}
 set channel [open $reports/5_size_electrical_before.rpt]
@@ -208,6 +229,14 @@ dict for {name nets} $over_nets {
   }
   set x [expr {($x0 + $x_sum / $loads) / 2}]
   set y [expr {($y0 + $y_sum / $loads) / 2}]
+  # Halfway may fall on a macro, and legalization then puts the repeater
+  # wherever the rows have room: on the second build, 180 um past a union-find
+  # bank, so that the crossbar's a22oi_1 still drove 290 fF. There the
+  # repeater goes beside the driver.
+  if {[on_macro $x $y]} {
+    set x $x0
+    set y $y0
+  }
   incr repeaters
   set buffer_name eco_size_rep_$repeaters
   # insert_buffer appends a number to the name given, and returns the buffer
@@ -221,6 +250,178 @@ dict for {name nets} $over_nets {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 size_status "after $repeaters repeaters"
+
+# Buffers beside weak drivers of long nets on the paths that still fail
+# Sizing cannot help a stage whose cell has no larger drive: on the second
+# build an a21oi_2 of union-find engine 0 drove 214 fF to the crossbar, 255 um
+# away, with 1.39 ns of slew. Each output on a path within the margin whose
+# slew at the slow corner exceeds 0.8 ns gets a sg13g2_buf_8 beside it, which
+# then drives the whole net. Delay gates (hold repair), buffers of drive 8
+# and more, clock gates and clock nets are left alone. The driver's new net
+# has no extracted wire until the route, so these are judged after it.
+set slew_floor 0.8
+set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 2000 \
+  -endpoint_path_count 1 -sort_by_slack]
+set weak {}
+foreach end $ends {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] ne "output" || [string first / $name] < 0} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {dlygate|buf_8|buf_16|lgcp} [get_property $inst ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $slew_floor} {
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      # A net that the repeaters above already start is left alone
+      if {[$db_net getSigType] eq "SIGNAL" && ![string match *eco_size_rep_* [$db_net getName]]
+          && ![dict exists $weak [$db_net getName]]} {
+        dict set weak [$db_net getName] [list $db_net $net [sta::sta_to_db_pin $pin]]
+      }
+    }
+  }
+}
+set drivers_buffered 0
+dict for {name nets} $weak {
+  lassign $nets db_net net driver
+  lassign [$driver getAvgXY] found x y
+  incr drivers_buffered
+  set buffer_name eco_size_drv_$drivers_buffered
+  set cell [insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net]
+  set buffer [sta::sta_to_db_inst $cell]
+  $buffer setPlacementStatus PLACED
+  dict set resized [$buffer getName] sg13g2_buf_8
+  puts [format "eco: sizing, buffer %s beside %s on %s at %.1f %.1f um" [$buffer getName] [$driver getName] \
+    $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+size_status "after $drivers_buffered buffers beside weak drivers"
+
+# Clock leaves over the clock slew limit
+# Sign-off limits the slew at clock pins to 0.15 ns at the typical corner.
+# On the second build one leaf buffer of the reducer's gated clock sat at the
+# left edge of a union-find bank and drove seven registers 230 to 440 um to
+# its right, up to 0.615 ns. A leaf buffer any of whose loads sees more than
+# 0.14 ns at the typical corner moves to the middle of its loads' bounding
+# box, so that the farthest load comes nearer; its input
+# net, driven by the stronger stage above it, takes the distance.
+set clock_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] && [[$pin getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    # Sign-off counts the registers' clock pins, not clock gates or macros
+    if {[regexp {dfrbp|sdfrbp|dllrq} [[[$pin getInst] getMaster] getName]]} {
+      sta::redirect_string_begin
+      report_slews -corner typical [sta::find_pin [$pin getName]]
+      set text [sta::redirect_string_end]
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+    lassign [$pin getAvgXY] found x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+    incr loads
+  }
+  if {$loads > 0 && $worst > 0.14} {
+    set inst [$driver getInst]
+    set x [expr {int(($x_min + $x_max) / 2)}]
+    set y [expr {int(($y_min + $y_max) / 2)}]
+    lassign [$inst getLocation] x_old y_old
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set resized [$inst getName] [[$inst getMaster] getName]
+    dict set clock_moves [$inst getName] 1
+    puts [format "eco: sizing, clock leaf %s (%.3f ns at typical on %d loads) from %.1f %.1f to %.1f %.1f um" \
+      [$inst getName] $worst $loads [ord::dbu_to_microns $x_old] [ord::dbu_to_microns $y_old] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+# Hold
+# Removal at the reset synchronizers that rst_n clears: flat timing of the
+# second build, where the shift mode's input delays count from every
+# register of the four partitions as well, found rst_n short of removal by
+# 0.238 ns into u_rst/u_core_catch_sync (a pclk pair) and by 0.093 ns into
+# u_rst/u_core_sync, against +0.055 ns in the hierarchical run. As the tree
+# stage does for the APB reset's catch pair (design review C4), two delay
+# gates go ahead of the catch pair's reset pins and one ahead of each of the
+# other two rst_n pairs; in the functional mode rst_n's bound of one core
+# period leaves room for them.
+foreach {pattern count gates} {
+  u_rst/u_core_catch_sync/*/RESET_B 2 2
+  u_rst/u_core_sync/*/RESET_B 2 1
+  u_rst/u_cross_core_sync/*/RESET_B 2 1
+} {
+  set reset_pins [get_pins -quiet $pattern]
+  if {[llength $reset_pins] != $count} {
+    error "eco: expected $count reset pins for $pattern, found [llength $reset_pins]"
+  }
+  set tag [lindex [split $pattern /] 1]
+  for {set n 1} {$n <= $gates} {incr n} {
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_pins \
+      -buffer_name eco_${tag}_rst_dly_$n -net_name eco_${tag}_rst_dly_${n}_net]
+    set gate [sta::sta_to_db_inst $cell]
+    $gate setPlacementStatus PLACED
+    dict set resized [$gate getName] sg13g2_dlygate4sd3_1
+  }
+  puts "eco: sizing, $gates delay gates ahead of $count reset pins of u_rst/$tag"
+}
+# Hold misses at the fast corner: a sg13g2_dlygate4sd3_1 beside the pin,
+# where the pin has 1 ns of setup slack at the slow corner to give.
+# The endpoints come from the report's text: get_property on these path ends
+# crashed OpenROAD (signal 11 in Properties::getProperty) after the
+# insertions above.
+sta::redirect_string_begin
+report_checks -path_delay min -corner fast -slack_max 0.02 -group_path_count 100 -endpoint_path_count 1 \
+  -format end
+set text [sta::redirect_string_end]
+set hold_pins {}
+foreach line [split $text \n] {
+  if {[llength $line] >= 4 && [string is double -strict [lindex $line end-1]]
+      && [string first / [lindex $line 0]] >= 0} {
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin ne "NULL" && $pin ne "" && [get_property $pin slack_max] > 1.0} {
+      dict set hold_pins [lindex $line 0] [list $pin [lindex $line end-1]]
+    }
+  }
+}
+set n 0
+dict for {name entry} $hold_pins {
+  lassign $entry pin slack
+  incr n
+  set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name eco_hold_dly_$n -net_name eco_hold_dly_${n}_net]
+  set gate [sta::sta_to_db_inst $cell]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  $gate setLocation [expr {$x - [ord::microns_to_dbu 3]}] $y
+  $gate setPlacementStatus PLACED
+  dict set resized [$gate getName] sg13g2_dlygate4sd3_1
+  puts [format "eco: sizing, delay gate %s ahead of %s (hold %.3f ns at the fast corner)" [$gate getName] $name $slack]
+}
+size_status "after [dict size $clock_moves] clock leaves moved and the delay gates"
 
 # Legalization: only the resized cells and the repeaters may move
 set moved {}

@@ -46,7 +46,7 @@ TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco_size
 top-eco: top-route
 	@if flow/stamp.sh check $(TOP)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
 	  EXTRACT_STAGE=5_route $(call session,$(TOP)/5_extract.log,flow/extract.tcl) && \
-	  ECO_INPUT=5_route $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
+	  ECO_INPUT=5_route CORNERS='slow typical fast' $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
 	  grep -h 'eco:' $(TOP)/5_size.log | grep -v 'eco: sizing u_' && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
