@@ -6,8 +6,72 @@ The top has been built twice from its synthesized netlist, each time on the
 partition views of the flow of ce5f276 or its predecessor, with every stage
 on 8 threads. The second build (flows of 85f4598 to e99b49e) took up the
 faults that the first build's sign-off run showed (design review, "Review of
-the first routed top"). Its record comes first; the first build's follows
-unchanged.
+the first routed top"). Its ECO stage was then run again on the same routed
+database with the fixes of the design review's "Review of the second routed
+top" (flow of 3cefe93). That pass comes first, then the second build, then
+the first build's record unchanged.
+
+Second build, ECO run again (flow of 3cefe93)
+=============================================
+
+``make top-final`` from the second build's routed database (``5_route``,
+unchanged): the stages up to the route were unchanged, and the ECO stage
+(``flow/eco_size.tcl``, three corners loaded) and the final stage ran. The
+sizing passes are the second build's, since they start from the same
+extraction; after them come the new steps::
+
+   eco: sizing after 124 resized cells, slow corner setup -2.000 ns, fast corner hold -0.033 ns, 46 slew, 27 capacitance violations
+   eco: sizing after 42 repeaters, slow corner setup -1.877 ns, fast corner hold -0.033 ns, 27 slew, 27 capacitance violations
+   eco: sizing after 5 buffers beside weak drivers, slow corner setup -1.840 ns, fast corner hold -0.033 ns, 27 slew, 27 capacitance violations
+   eco: sizing, clock leaf clkbuf_2_1__f_u_union_find\/u_engine1\/_3051_ (0.200 ns at typical on 5 loads) from 1706.9 1368.4 to 1674.2 1421.3 um
+   eco: sizing, clock leaf clkbuf_4_12__f_u_reducer\/_2982_ (0.620 ns at typical on 7 loads) from 1267.2 1459.1 to 1607.7 1397.0 um
+   eco: sizing, 2 delay gates ahead of 2 reset pins of u_rst/u_core_catch_sync
+   eco: sizing, 1 delay gates ahead of 2 reset pins of u_rst/u_core_sync
+   eco: sizing, 1 delay gates ahead of 2 reset pins of u_rst/u_cross_core_sync
+   eco: sizing after 2 clock leaves moved and the delay gates, slow corner setup -1.840 ns, fast corner hold 0.021 ns, 27 slew, 27 capacitance violations
+   eco: sizing, 387 nets rerouted
+   eco: sizing, 0 DRC violations, 0 antenna violations after the route and 1 repair rounds
+
+The slack printed after the first sizing step is not a forecast: the nets
+that a repeater, a buffer or a move creates have no extracted wire until
+the route, and the ones they leave keep their old wire. Of the 42
+repeaters, those whose halfway point fell on a macro now stand beside their
+driver (design review D1), among them the crossbar's ``req_a`` repeaters
+and the bank 1 output nets; five buffers went beside weak drivers (D2),
+one of them after the engine 0 ``a21oi_2`` of the old worst path; 15 delay
+gates went ahead of pins with less than 0.02 ns of hold at the fast corner
+(D4). The detailed route of the 387 nets took 3,262 violations to 0 in 21
+passes and one antenna round, about 75 minutes on 8 threads beside a
+sign-off run.
+
+Final stage, on the flow's constraints (15% data derate)::
+
+   final: slow corner setup -1.293 ns (TNS -49.963), hold 0.045 ns
+   final: fast corner setup 2.081 ns (TNS 0.000), hold 0.024 ns
+   final: slow corner clk latency 4.085 ns (3.594 to 4.671), skew 1.078 ns
+   final: 46769 cells without fill, 0 antenna violations
+   gds_check: 83284 of 83284 components, 457279 of 457279 vias, 8 empty cells
+
+Sign-off of the timing and electrical checks (``signoff run
+signoff/region_extractor.toml --only slack,clocks,electrical -j 8``, in a
+work tree of the same commit, 7 minutes)::
+
+   OPEN  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst partition_diode_453/A 2.567 ns (at most 2.507), u_reducer/in_data[371]$_DFFE_PN0P_/D 2.567 ns (at most 2.507)
+                      slew/func/fast_1p32V_m40C: 1 pins over; worst u_union_find/u_uf_bank0/u_macro/A_CLK 0.3803 ns (at most 0.38)
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.38575 ns (at least 0), u_union_find/u_xbar/req_b[19]$_DFFE_PN0P_/Q to u_union_find/u_engine1/tag1_label[6]$_DFF_PN0_/D; 6 of 19438 endpoints miss, by 1.047 ns in all
+   FAIL  clocks       pending/*: nothing fails under the pending row region_extractor:clocks: remove the row
+   figures: period_ns=10 setup_slack_ns=-0.38575 hold_slack_ns=0.023697
+
+Against the second build: setup from -1.033 to -0.386 ns (12 endpoints to
+6), hold from -0.031 to +0.024 ns, the clock slew check passes (the row was
+removed in 2982954), and the electrical misses went from four slew pins and
+one SRAM load to three slew pins within 2.4% of their limits. The new worst
+path starts at a crossbar ``req_b`` register whose output drives a hold
+delay gate over 136 fF (1.6 ns at the flow's derate), then a ``buf_4`` over
+262 fF; the first pass leaves delay gates alone. ``u_tile_nw``'s
+``fl_data[68]`` runs 960 um to the reducer without a repeater, and came
+over the slew limit in the reroute. Bank 0's clock pin shares its delay
+buffer's net with a leaf buffer 620 um west.
 
 Second build
 ============
