@@ -14,10 +14,17 @@
 # legalization, and only their nets are routed again.
 #
 # Reads the routed database named by ECO_INPUT (5_route at the top) and the
-# parasitics that flow/extract.tcl wrote for it; writes 5_eco.odb.
+# parasitics that flow/extract.tcl wrote for it; writes the database named by
+# ECO_OUTPUT (5_eco unless set). ECO_ROUND (1 unless set) numbers the round;
+# from the second round on, two more rules apply (below), on the extraction
+# of the round before.
 
 source flow/libs.tcl
 set input $::env(ECO_INPUT)
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# Report names: 5_size_* for the first round, 5_size<round>_* after it
+set report_tag [expr {$round == 1 ? "5_size" : "5_size$round"}]
 read_db build/$level/$input.odb
 keep_plan_flops
 source $kit/setRC.tcl
@@ -51,7 +58,7 @@ proc size_status {when} {
 }
 size_status before
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-  > $reports/5_size_setup_before.rpt
+  > $reports/${report_tag}_setup_before.rpt
 
 # Drives of each combinational cell, by name: sg13g2_<function>_<drive>
 set drives {}
@@ -153,7 +160,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 }
 size_status "after [dict size $resized] resized cells"
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-  > $reports/5_size_setup_after.rpt
+  > $reports/${report_tag}_setup_after.rpt
 
 # Repeaters on nets still over a slew or capacitance limit
 # A buffer beside the driver, as the first ECO round puts on such nets,
@@ -181,9 +188,10 @@ proc on_macro {x y} {
   return 0
 }
 
-report_check_types -max_slew -max_capacitance -violators > $reports/5_size_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${report_tag}_electrical_before.rpt
 set over_nets {}
-set channel [open $reports/5_size_electrical_before.rpt]
+set over_clock_nets {}
+set channel [open $reports/${report_tag}_electrical_before.rpt]
 foreach line [split [read $channel] \n] {
   if {![string match *VIOLATED* $line]} {
     continue
@@ -199,6 +207,8 @@ foreach line [split [read $channel] \n] {
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] eq "SIGNAL"} {
     dict set over_nets [$db_net getName] [list $db_net $net]
+  } elseif {[$db_net getSigType] eq "CLOCK"} {
+    dict set over_clock_nets [$db_net getName] $db_net
   }
 }
 close $channel
@@ -271,7 +281,12 @@ foreach end $ends {
       continue
     }
     set inst [get_cells -of_objects $pin]
-    if {[regexp {dlygate|buf_8|buf_16|lgcp} [get_property $inst ref_name]]} {
+    # From the second round on, hold delay gates count too: after the first
+    # round of the third top pass, one on a crossbar register's output drove
+    # 136 fF with 0.87 ns of slew (1.6 ns through it). The buffer makes the
+    # gate's own delay shorter, and the hold step below judges the result.
+    set skipped [expr {$round == 1 ? {dlygate|buf_8|buf_16|lgcp} : {buf_8|buf_16|lgcp}}]
+    if {[regexp $skipped [get_property $inst ref_name]]} {
       continue
     }
     if {[get_property $pin slew_max] > $slew_floor} {
@@ -360,6 +375,49 @@ foreach net [$block getNets] {
   }
 }
 
+# Clock nets over a slew limit, from the second round on
+# After the first round of the third top pass, union-find bank 0's clock pin
+# had 0.3803 ns of slew at the fast corner against its 0.38 ns, on a delay
+# buffer's net that also ran 620 um west to a leaf buffer. A sg13g2_buf_16
+# beside the driver takes the loads more than 300 um from it, so that the
+# near loads keep a short net; the far ones get one more stage.
+if {$round > 1} {
+  set far_limit [ord::microns_to_dbu 300]
+  set split 0
+  dict for {name db_net} $over_clock_nets {
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: sizing, clock net $name over a slew limit has no driver pin, left alone"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set far {}
+    foreach pin [$db_net getITerms] {
+      if {$pin eq $driver || ![$pin isInputSignal]} {
+        continue
+      }
+      lassign [$pin getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) > $far_limit} {
+        lappend far [sta::find_pin [$pin getName]]
+      }
+    }
+    if {[llength $far] == 0} {
+      puts "eco: sizing, clock net $name over a slew limit has no load beyond 300 um, left alone"
+      continue
+    }
+    incr split
+    set buffer_name eco_size_clk_$split
+    set cell [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far \
+      -location [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set buffer [sta::sta_to_db_inst $cell]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    dict set resized [$buffer getName] sg13g2_buf_16
+    puts [format "eco: sizing, clock buffer %s on %s for %d loads beyond 300 um" [$buffer getName] $name [llength $far]]
+  }
+}
+
 # Hold
 # Removal at the reset synchronizers that rst_n clears: flat timing of the
 # second build, where the shift mode's input delays count from every
@@ -370,11 +428,12 @@ foreach net [$block getNets] {
 # gates go ahead of the catch pair's reset pins and one ahead of each of the
 # other two rst_n pairs; in the functional mode rst_n's bound of one core
 # period leaves room for them.
-foreach {pattern count gates} {
+# The gates go in in the first round only.
+foreach {pattern count gates} [expr {$round > 1 ? {} : {
   u_rst/u_core_catch_sync/*/RESET_B 2 2
   u_rst/u_core_sync/*/RESET_B 2 1
   u_rst/u_cross_core_sync/*/RESET_B 2 1
-} {
+}}] {
   set reset_pins [get_pins -quiet $pattern]
   if {[llength $reset_pins] != $count} {
     error "eco: expected $count reset pins for $pattern, found [llength $reset_pins]"
@@ -467,24 +526,24 @@ if {[info exists ::env(ECO_SIZE_NO_ROUTE)]} {
   puts "eco: sizing, detailed route left out (ECO_SIZE_NO_ROUTE)"
   exit 0
 }
-detailed_route -output_drc $reports/5_size_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $reports/${report_tag}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 set rounds 0
-while {[check_antennas -report_file $reports/5_size_antennas.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $reports/${report_tag}_antennas.rpt] > 0 && $rounds < 3} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
   filler_placement $fillers
   global_connect
-  detailed_route -output_drc $reports/5_size_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $reports/${report_tag}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   incr rounds
 }
 global_connect
 set violations 0
-if {[file exists $reports/5_size_drc.rpt]} {
-  set channel [open $reports/5_size_drc.rpt]
+if {[file exists $reports/${report_tag}_drc.rpt]} {
+  set channel [open $reports/${report_tag}_drc.rpt]
   set violations [regexp -all {violation type} [read $channel]]
   close $channel
 }
 puts "eco: sizing, $violations DRC violations, [check_antennas] antenna violations after the route and $rounds repair rounds"
 
-write_db build/$level/5_eco.odb
+write_db build/$level/$output.odb

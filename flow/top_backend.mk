@@ -36,9 +36,11 @@ top-route: top-cts
 
 # Timing and electrical ECO on extracted parasitics
 # Each detailed route takes most of an hour at the top, against ten minutes
-# in the partition, so the top runs one round: the sizing round of
-# flow/eco_size.tcl, which times every change on the extraction of the routed
-# top and puts repeaters on the nets over their limits. The partition's
+# in the partition. The top runs two rounds of flow/eco_size.tcl, which
+# times every change on the extraction of the routed top before it and puts
+# repeaters on the nets over their limits: the first on the route's
+# extraction (5_eco1), the second on the first round's (5_eco), since the
+# first round's own changes move the worst paths and nets. The partition's
 # rounds of flow/eco.tcl repair with repair_timing, whose changes at the top
 # were timed on wire-load models (design review C2).
 TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco_size.tcl \
@@ -46,8 +48,13 @@ TOP_ECO_INPUTS = $(TOP)/route.stamp flow/libs.tcl flow/extract.tcl flow/eco_size
 top-eco: top-route
 	@if flow/stamp.sh check $(TOP)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
 	  EXTRACT_STAGE=5_route $(call session,$(TOP)/5_extract.log,flow/extract.tcl) && \
-	  ECO_INPUT=5_route CORNERS='slow typical fast' $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
+	  ECO_INPUT=5_route ECO_OUTPUT=5_eco1 CORNERS='slow typical fast' \
+	    $(call session,$(TOP)/5_size.log,flow/eco_size.tcl) && \
 	  grep -h 'eco:' $(TOP)/5_size.log | grep -v 'eco: sizing u_' && \
+	  EXTRACT_STAGE=5_eco1 $(call session,$(TOP)/5_extract2.log,flow/extract.tcl) && \
+	  ECO_INPUT=5_eco1 ECO_OUTPUT=5_eco ECO_ROUND=2 CORNERS='slow typical fast' \
+	    $(call session,$(TOP)/5_size2.log,flow/eco_size.tcl) && \
+	  grep -h 'eco:' $(TOP)/5_size2.log | grep -v 'eco: sizing u_' && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
 # Final database, DEF and netlist, then the GDS streamed from the DEF with
