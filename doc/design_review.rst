@@ -371,3 +371,84 @@ the flow of the second top build (commits 85f4598 to 3d26061).
      - The script walks through the gate's buffers, as the partition's
        does (487646f).
      - top sign-off, gatesim and equiv
+
+Review of the second routed top
+===============================
+
+The second routed top (flows of 85f4598 to e99b49e) and its sign-off runs
+(``region_extractor.quick``, then the whole run) were read path by path, with
+the placement of each failing net's pins taken from the final database and
+the clock pins' slews from the typical corner. Five cases follow, all
+faults of the top's ECO stage. D1 to D4 changed ``flow/eco_size.tcl`` for a
+new pass of that stage on the same routed database (3cefe93); D5 came from
+that pass's own timing run and added the second round (232a471).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The ECO put each repeater halfway between the driver and the middle
+       of its loads. For the crossbar's ``req_a`` nets that point fell on
+       union-find bank 0, and legalization put the repeater 180 um past the
+       bank, so that one ``a22oi_1`` still drove 290 fF (3.7 ns of slew,
+       setup -1.033 ns), and a bank 1 output drove 68.3 fF against its
+       64 fF limit.
+     - major
+     - Where the halfway point lies on a macro or within 5 um of one, the
+       repeater goes beside the driver.
+     - top sign-off, slack ``setup/func/slow_1p08V_125C`` and electrical
+   * - D2
+     - Sizing cannot help a stage whose cell has no larger drive: an
+       ``a21oi_2`` of union-find engine 0 drove 214 fF to the crossbar,
+       255 um away, with 1.39 ns of slew, on the same failing paths.
+     - major
+     - Each output on a path within 0.05 ns of failing whose slew at the
+       slow corner exceeds 0.8 ns gets a ``sg13g2_buf_8`` beside it.
+     - top sign-off, slack
+   * - D3
+     - One leaf buffer of the reducer's gated clock stood at the west edge of
+       union-find bank 1 and drove seven registers 230 to 440 um east of
+       it: up to 615 ps of slew at typical against 150 ps. The top's ECO had
+       no clock step.
+     - moderate
+     - A leaf buffer with a register clock pin over 0.14 ns at typical
+       moves to the middle of its loads' bounding box; only it and its two
+       nets change.
+     - top sign-off, clocks ``slew/func/typ_1p20V_25C``
+   * - D4
+     - Hold at the fast corner: -0.031 ns on a seam-queue clock-gate
+       enable, which no stage after the tree repaired. Flat timing found
+       shift-mode removal misses on ``rst_n`` into ``u_rst``'s core catch
+       pair (-0.238 ns) and core pair (-0.093 ns) that the hierarchical run
+       reads as +0.055 ns: ``at_mean_arrival`` picks as the reference the
+       register nearest the mean clock arrival, and flat timing averages
+       over the partitions' registers as well.
+     - moderate
+     - A delay gate ahead of each pin with less than 0.02 ns of hold at the
+       fast corner and more than 1 ns of setup at the slow corner; two
+       delay gates ahead of the core catch pair's reset pins and one ahead
+       of each other ``rst_n`` pair, as C4 did for ``prst_n``.
+     - top sign-off, slack ``hold``; flat timing, removal in the shift mode
+   * - D5
+     - The ECO judges every change on the extraction of the route before
+       it, so what its own changes move is seen only after it. After the
+       pass of 3cefe93, setup was -0.386 ns on 6 endpoints behind a hold
+       delay gate that drove 136 fF (1.6 ns through it), one partition
+       output ran 960 um to the reducer at 2.567 ns of slew against
+       2.507 ns, and bank 0's clock pin had 0.3803 ns against 0.38 ns at
+       the fast corner, on a net that also ran 620 um to a leaf buffer.
+     - major
+     - A second round of the same script on the first round's extraction
+       (``ECO_ROUND=2``), with two more rules: hold delay gates count as
+       weak drivers, and a clock net over a slew limit gets a
+       ``sg13g2_buf_16`` beside its driver for the loads beyond 300 um. On
+       the second build's routed database it resized four cells, which met
+       the paths before the delay-gate rule was reached, added one repeater
+       and one clock buffer, and rerouted 14 nets.
+     - top sign-off, slack, electrical and clocks
