@@ -8,11 +8,66 @@ on 8 threads. The second build (flows of 85f4598 to e99b49e) took up the
 faults that the first build's sign-off run showed (design review, "Review of
 the first routed top"). Its ECO stage was then run again on the same routed
 database with the fixes of the design review's "Review of the second routed
-top" (flow of 3cefe93). That pass comes first, then the second build, then
-the first build's record unchanged.
+top" (flow of 3cefe93), and a second ECO round was added on that pass's
+result (flow of 232a471, D5). Those two come first, then the second build,
+then the first build's record unchanged.
 
-Second build, ECO run again (flow of 3cefe93)
-=============================================
+Second ECO round (flow of 232a471)
+==================================
+
+The second round of ``flow/eco_size.tcl`` (``ECO_ROUND=2``) ran on the
+first round's result below (``5_eco1``, the database of 3cefe93's ECO
+stage under its new name) and on its extraction, with the commands of the
+``top-eco`` recipe, run by hand from that database: the first round's code
+is unchanged by 232a471 for ``ECO_ROUND`` 1, so ``make`` from an empty
+build folder repeats it before the second. The stage's content stamp was
+then written with the recipe's command, and ``make top-final`` ran the
+final stage. Round log (32 minutes with its extraction)::
+
+   eco: sizing before, slow corner setup -0.386 ns, fast corner hold 0.024 ns, 3 slew, 0 capacitance violations
+   eco: sizing pass 1, 7 paths within 0.05 ns, 1 cells resized, slow corner setup -0.111 ns
+   eco: sizing pass 5, 1 paths within 0.05 ns, 1 cells resized, slow corner setup 0.061 ns
+   eco: sizing after 4 resized cells, slow corner setup 0.061 ns, fast corner hold 0.024 ns, 3 slew, 0 capacitance violations
+   eco: sizing, repeater eco_size_rep_126888 on fl_data\[68\] at 1300.5 1455.5 um
+   eco: sizing after 0 buffers beside weak drivers, slow corner setup 0.061 ns, fast corner hold 0.024 ns, 2 slew, 0 capacitance violations
+   eco: sizing, clock buffer eco_size_clk_126889 on delaynet_59_clk for 1 loads beyond 300 um
+   eco: sizing, 14 nets rerouted
+   eco: sizing, 0 DRC violations, 0 antenna violations after the route and 0 repair rounds
+
+Its first slack line equals the sign-off figure of the first round's
+database (-0.386 ns), as it should on the same extraction and constraints.
+Four resizes met the six paths, so the new rule for delay gates found no
+path left to act on. The detailed route of 14 nets took 261 violations to
+0 in 8 passes.
+
+Final stage, on the flow's constraints (15% data derate)::
+
+   final: slow corner setup -0.770 ns (TNS -18.857), hold 0.038 ns
+   final: fast corner setup 2.082 ns (TNS 0.000), hold 0.024 ns
+   final: slow corner clk latency 4.083 ns (3.593 to 4.671), skew 1.078 ns
+   final: 46771 cells without fill, 0 antenna violations
+   gds_check: 83277 of 83277 components, 457306 of 457306 vias, 8 empty cells
+
+Timing and electrical sign-off (``--only slack,clocks,electrical -j 8``,
+work tree of 232a471, 7 minutes)::
+
+   FAIL  electrical   19 of 20 items passed, 191 s
+           fail pending/*: nothing fails under the pending row region_extractor:electrical: remove the row
+   FAIL  slack        42 of 43 items passed, 192 s
+           fail pending/*: nothing fails under the pending row region_extractor:slack: remove the row
+   PASS  clocks       16 of 16 items passed, 431 s
+   figures: period_ns=10 setup_slack_ns=0.092188 hold_slack_ns=0.024078
+
+So every timing, clock and electrical item of the top passes; the two rows
+were removed in 82e5936. The layout picture ``runs/region_extractor_routed.png``
+is of this database.
+
+The whole sign-off run of the first round's database (``-j 8 --record``,
+started at 2982954) was stopped once this round passed, while its DRC was
+running. Up to then it had passed every check but slack and electrical,
+LVS (12 of 12) and routing among them, with the misses of the timing run
+above. It recorded no figures.
+
 
 ``make top-final`` from the second build's routed database (``5_route``,
 unchanged): the stages up to the route were unchanged, and the ECO stage
