@@ -199,6 +199,39 @@ top, without the partitions.
      - 46,743 (placed, without fill)
      - 1,164,800 (sign-off figure cell_area_um2)
      - equiv, rtl, gatesim, macros, IR, power pass; 12 crossbar endpoints miss setup; clock slew at one reducer leaf
+   * - e99b49e
+     - region_extractor
+     - second build: whole sign-off (-j 8 --record)
+     - -1.033
+     - -2.484
+     - -0.031
+     - 0
+     - 0 (862 rules, partitions and SRAMs as black boxes), LVS clean
+     - 46,743 (placed, without fill)
+     - 1,164,800 (sign-off figure cell_area_um2)
+     - SIGNOFF OPEN, 26 passing; open slack, clocks, electrical, levels (``region_extractor_signoff.rst``)
+   * - 3cefe93
+     - region_extractor
+     - second build's routed database, ECO run again (design review D1 to D4), timing run
+     - -0.386
+     - -1.047
+     - +0.024
+     - 0
+     - 0 (router)
+     - 46,769 (placed, without fill)
+     - not read
+     - clocks pass; 6 endpoints miss setup; 3 pins within 2.4% over slew limits; whole run stopped at DRC
+   * - 232a471
+     - region_extractor
+     - second ECO round (D5) on 3cefe93's result, timing run
+     - +0.092
+     - 0
+     - +0.024
+     - 0
+     - 0 (router)
+     - 46,771 (placed, without fill)
+     - not read
+     - slack, clocks and electrical pass
 
 Records
 =======
@@ -215,4 +248,5 @@ Records
 * ``tile_labeler_final.rst``: the partition's timing ECO and final database.
 * ``tile_labeler_signoff.rst``: the partition's whole sign-off.
 * ``tile_labeler_eco.rst``: the two ECO rounds and the long-net buffers.
-* ``region_extractor_flow.rst``: both builds of the top, the first to its first whole sign-off.
+* ``region_extractor_flow.rst``: both builds of the top, the first to its first whole sign-off, and the ECO passes on the second.
+* ``region_extractor_signoff.rst``: the whole sign-off of the second build.
