@@ -33,34 +33,25 @@ simulation, coverage and mutants, and three are open in `signoff/pending`
 at typical, one SRAM pin 3 ps over its slew limit and one 344 fF output).
 
 The top has been built twice on that partition's views (run record
-`runs/region_extractor_flow.rst`). The first build (flow of 323c4df) was
-routed clean and given a whole sign-off run without its ECO; that run found
-the faults listed in the design review under "Review of the first routed
-top" (C1 to C5), among them record SRAMs clocked behind a reducer clock gate
-and a 1.075 ns setup miss that the flow's estimates had not shown. The
-second build (flows of 85f4598 to e99b49e) carries the fixes: a 15% data
-derate in the flow's constraints, no buffer removal at global route, two
-delay gates for shift removal on `prst_n`, the SRAM clock hanging fix, and
-an ECO that sizes on the extracted parasitics. It routed to 0 router
-violations and 0 antenna faults after its ECO (46,743 cells without fill).
+`runs/region_extractor_flow.rst`); the faults found on the way are in the
+design review under "Review of the first routed top" (C1 to C5) and "Review
+of the second routed top" (D1 to D5). The second build (flows of 85f4598 to
+e99b49e) routed to 0 router violations and 0 antenna faults, and its whole
+sign-off run (`runs/region_extractor_signoff.rst`, recorded in
+`runs/signoff.csv`) ended SIGNOFF OPEN with 26 checks passing, DRC (862
+rules) and LVS clean with the partitions and SRAMs as black boxes, and
+setup -1.033 ns, hold -0.031 ns, four slew pins, one SRAM load and clock slew
+at one reducer leaf open.
 
-A sign-off run of the second build with the checks that the first build had
-failed, and the layout checks (`--only slack,electrical,clocks,macros,equiv,
-rtl,gatesim,structure,crossings,antenna,routing,ir,power,levels,placement,grid`,
-build/signoff/region_extractor.quick) gives: equivalence, the RTL
-comparison, gate-level simulation and the macro views now pass, as do
-structure, crossings, placement, grid, antenna, power and IR; the shift
-removal miss is gone. Open: func setup -1.033 ns at the slow corner on 12
-endpoints, all crossbar request registers driven across a parent bank; hold
--0.031 ns at the fast corner on one clock-gate enable; 4 slew pins on those
-crossbar nets and one SRAM output at 68.3 fF against 64 fF; 8 clock pins at
-615 ps of slew at typical behind one reducer leaf buffer that stands 230 to
-430 um from its registers. The rows of `signoff/pending` that named the
-first build's equivalence, RTL, gate-level and macro misses were still in
-place during that run, so those four checks fail on "nothing fails under
-the pending row"; the rows are removed in this commit. The second build's
-whole run (`signoff run signoff/region_extractor.toml -j 8 --record`) was
-running at this commit.
+Its ECO stage was then run again on the same routed database with the fixes
+of D1 to D4 (flow of 3cefe93), and a second ECO round on that result's own
+extraction (D5, flow of 232a471). On the database of 232a471, sign-off's
+timing, clock and electrical checks (`--only slack,clocks,electrical`) all
+pass: func setup +0.092 ns at the slow corner, hold +0.024 ns at the fast
+corner, no pin over its slew or capacitance limit, no clock pin over 150 ps
+at typical. The whole sign-off run of that database (`-j 8 --record`) was
+running at this commit. The top cannot pass as a whole while the partition's
+own run is open (`levels`).
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
@@ -83,27 +74,6 @@ running at this commit.
 
 ## Open items
 
-- Top, second build: its whole sign-off run (`signoff run
-  signoff/region_extractor.toml --record`, with DRC and LVS) was running at
-  this commit. `make handoff` ran end to end on this build (top views one
-  corner a session; GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-  in `build/handoff`). Misses of its partial run, in
-  `signoff/pending`: setup -1.033 ns (12 crossbar endpoints), hold
-  -0.031 ns (one endpoint), 4 slew pins and one SRAM output load, 8 clock
-  pins at 615 ps of slew behind one reducer leaf buffer 230 to 430 um from
-  its registers (the top's ECO has no clock-leaf move; the partition's
-  first ECO round has one).
-- Top timing: the union-find crossbar registers `u_xbar/req_a` and `req_b`
-  were placed about 440 um from the gates that drive them, across an SRAM,
-  and every global route estimate has missed those wires by a factor of two
-  or more. A placement fix (a region for the crossbar with its registers,
-  or the registers beside their drivers) is the next top build; the derate
-  and the sizing ECO do not reach a 3.5 ns stage.
-- Top routing: each detailed route has a region with a few dozen Metal5
-  shorts that takes up to 10 minutes a pass on about one core, and the
-  global-route antenna repair with jumpers left 58, then 10, then 2 nets
-  for three more detailed routes; the partition repairs with diodes only
-  and needs none. The region was not located.
 - The partition's open sign-off items (`signoff/pending`): reset recovery
   -0.025 ns on five fill-unit registers, 417 ps of clock slew on six pins
   behind one leaf buffer that serves registers 600 um apart, and one SRAM
@@ -111,13 +81,30 @@ running at this commit.
   sizing round, run on the final partition as an experiment, met the
   recovery check with one resized buffer and put repeaters on both nets
   (`runs/tile_labeler_eco.rst`); it is not in the partition's flow, since
-  any partition change sends the top back to its floorplan. A split of the
-  far clock leaf is still to be written.
+  any partition change sends the top back to its floorplan, and the top's
+  flow from floorplan to GDS took about 6.5 hours in the second build. A
+  split of the far clock leaf is still to be written. While the partition's
+  run is open, the top's `levels` check is open too.
 - The partition's two ECO rounds repair with `repair_timing`, which times
-  the nets it changes on wire-load models (design review C2).
-- `make signoff` has not run end to end from a clean checkout; the stages
-  were run by hand, the partition from an empty build folder in the previous
-  session and the top from its floorplan in this one.
+  the nets it changes on wire-load models (design review C2); the top's
+  two rounds of `flow/eco_size.tcl` do not.
+- Top timing margin: the crossbar request registers stand about 440 um
+  from the gates that drive them, across an SRAM, and only the ECO's
+  buffers and sizing bring those paths in (+0.092 ns). A placement that
+  keeps the crossbar with its registers is for the next top build.
+- Top routing: each detailed route has a region with a few dozen Metal5
+  shorts that takes up to 10 minutes a pass on about one core, and the
+  global-route antenna repair with jumpers left 58, then 10, then 2 nets
+  for three more detailed routes; the partition repairs with diodes only
+  and needs none. The region was not located. The route stage is most of
+  the top's 6.5 hours.
+- `make signoff` has not run end to end from a clean checkout: at the
+  stage times above (partition about 2.5 hours, top about 6.5, whole
+  sign-off of both about 2) it needs more than the 8 hours of one session
+  on this machine. Every stage was run through `make` from its inputs,
+  the partition from an empty build folder and the top from its floorplan;
+  the top's second ECO round was run by hand with the recipe's commands
+  (`runs/region_extractor_flow.rst`).
 - Surviving mutants are listed with their reasons in `tb/README.rst`.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
