@@ -49,28 +49,34 @@ extraction (D5, flow of 232a471). On the database of 232a471, sign-off's
 timing, clock and electrical checks (`--only slack,clocks,electrical`) all
 pass: func setup +0.092 ns at the slow corner, hold +0.024 ns at the fast
 corner, no pin over its slew or capacitance limit, no clock pin over 150 ps
-at typical. The whole sign-off run of that database (`-j 8 --record`) was
-running at this commit. The top cannot pass as a whole while the partition's
-own run is open (`levels`).
+at typical. The whole sign-off run of that database (`signoff run
+signoff/region_extractor.toml -j 8 --record`, `runs/region_extractor_signoff.rst`,
+figures in `runs/signoff.csv` from e680a34) ends SIGNOFF OPEN with 29
+checks passing, DRC and LVS among them, and one open: `levels`, since the
+partition's own run is open. The project's own checks on this database:
+`make flat-timing` fails on a fast-corner hold miss of -0.010 ns that only
+the flat run shows (the input `rec_ready`, listed in `signoff/pending`),
+and `make ir-share`, `make outlines`, `make scan-top` and `make xcheck-top`
+pass.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. Top, second build: func setup -1.033 ns slow (12 endpoints, crossbar registers), +1.644 ns typical, +2.154 ns fast; shift setup +8.94 ns slow. First build, before its ECO: -1.075 ns slow (158 endpoints). | partition sign-off (flow ce5f276); top: sign-off run `region_extractor.quick` of the second build (flow e99b49e), first build's whole run (flow 323c4df) |
-| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. Top, second build: -0.031 ns fast (one clock-gate enable in the seam queue), +0.055 ns slow, both modes; the first build's shift removal miss on `prst_n` (-0.295 ns) is gone. | same |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.054 ns slow, +1.455 ns typical, +2.228 ns fast; reset recovery -0.025 ns slow (5 endpoints). Shift (25 MHz): setup +11.97 ns. Top after its two ECO rounds: func setup +0.092 ns slow, +1.639 ns typical, +2.151 ns fast; shift setup +8.938 ns slow; flat timing equals these at the slow corner. Second build before them: -1.033 ns slow (12 endpoints). | partition whole sign-off (flow ce5f276); top whole sign-off of 232a471 (`runs/region_extractor_signoff.rst`); `make flat-timing` on that run |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.055 ns fast, +0.126 ns slow. Top after its ECO rounds: +0.024 ns fast, +0.042 ns typical, +0.038 ns slow, in both modes; flat timing finds -0.010 ns at the fast corner on the input `rec_ready` (3 endpoints), where the flat run takes an earlier clock reference for the port (listed in `signoff/pending`). | same |
 | patch interval at most 2,560 cycles at 64 labels a tile | 2,288 (workload), 2,352 (comb) at UF_QUEUE_DEPTH 16 | top testbench, signoff bench |
 | tile interval at most 2,560 cycles | 2,144 | partition sign-off bench (ce5f276) |
 | pixel read latency at most 4 cycles | 3 | partition sign-off bench (ce5f276) |
 | partition outline, 52% utilization | 1,372.80 x 1,005.48 um die, 1,363.20 x 997.92 um core, 52.4% at the floorplan, 60.7% routed (cells and SRAMs) | partition sign-off, `make outlines` |
 | top outline near-square, channels at most 30 um | 2,815.68 x 2,748.06 um (aspect 1.025), spine 699.30 um, channels 29.76 um | `make outlines` on the placed top |
 | partition size (estimate 14,000 placed cells) | 14,943 placed, 9,007 synthesized (8,095 logic cells, 2,509 flops) | partition sign-off |
-| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops; 46,743 placed cells without fill in the second build's routed top | top synthesis at b696bd9 |
+| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers), 9,200 flops; 46,771 placed cells without fill in the routed top of 232a471 | top synthesis at b696bd9, final stage of 232a471 |
 | coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches), top 99.5/99.5% | sign-off coverage (partition ce5f276, top 88ac24f) |
 | mutants 85% caught, 70% in control logic | partition 29/30 and 20/20, top 27/30 and 18/20 | sign-off mutants (partition ce5f276, top 88ac24f); survivors in `tb/README.rst` |
-| static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS); top, second build 0.111% (VDD), 0.119% (VSS), both with ideal supplies at the level's top-metal pins; shared 0.186% and 0.203% | partition sign-off, `region_extractor.quick`, `make ir-share` |
-| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top, second build: router 0 violations, 0 antenna faults, LVS clean (12 of 12 items, the partitions and the kit's SRAMs as black boxes), sign-off DRC still running in its whole run at this commit | partition sign-off; top whole run of the second build (`region_extractor.full`, LVS finished) |
-| power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs); top 107.7 mW with the four partitions at 19.23 mW each (80.2 mW in macros, 16.8 mW clock) | partition sign-off, `region_extractor.quick` |
-| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top, second build: 11 chains (19,224 scan flops with the partitions), 4,417 shifts, passes on its final netlist | `make scan-tile`, `make scan-top` |
-| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top, second build: 5 control outputs known from cycle 4 through 3 resets on its final netlist | `make xcheck-tile`, `make xcheck-top` |
+| static IR drop 3% per rail, shared between levels | partition 0.075% (VDD), 0.084% (VSS); top 0.111% (VDD), 0.116% (VSS), both with ideal supplies at the level's top-metal pins; shared 0.186% and 0.200% | partition and top whole sign-off, `make ir-share` |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean on 55,423 instances, 0 antenna faults; top: 0 DRC violations (862 rules), LVS clean (12 of 12 items, 83,277 instances, 46,505 nets, 245 ports compared), 0 antenna faults, the partitions and the kit's SRAMs as black boxes | partition whole sign-off; top whole sign-off of 232a471 |
+| power | partition 19.23 mW at typical on the `random` run (7.28 mW clock, 6.28 mW SRAMs); top 107.7 mW with the four partitions at 19.23 mW each | partition and top whole sign-off |
+| scan shift 25 MHz, full scan | partition: 2 chains of 1,255 and 1,254 flops, shift passes on the final netlist; top of 232a471: 11 chains (19,224 scan flops with the partitions), 4,417 shifts, passes on its final netlist | `make scan-tile`, `make scan-top` |
+| no control output unknown after reset (four-state) | partition final netlist passes (15 outputs known from cycle 4); top of 232a471: 5 control outputs known from cycle 4 through 3 resets on its final netlist | `make xcheck-tile`, `make xcheck-top` |
 
 ## Open items
 
