@@ -62,6 +62,32 @@ So every timing, clock and electrical item of the top passes; the two rows
 were removed in 82e5936. The layout picture ``runs/region_extractor_routed.png``
 is of this database.
 
+The whole sign-off run of this database (``signoff run
+signoff/region_extractor.toml -j 8 --record``, configuration of 82e5936,
+1 h 40 min beside a clean-checkout build) ends SIGNOFF OPEN with 29 checks
+passing and only ``levels`` open, since the partition's run is open; DRC
+(862 rules) and LVS (83,277 instances, 46,505 nets, 245 ports) pass with the
+partitions and SRAMs as black boxes. Excerpt in
+``runs/region_extractor_signoff.rst``. By corner: func setup +0.092 ns slow,
++1.639 ns typical, +2.151 ns fast; hold +0.038 ns slow, +0.042 ns typical,
++0.024 ns fast; shift setup +8.938 ns slow, hold as in func; power 107.7 mW
+at typical; static IR drop 0.111% (VDD) and 0.116% (VSS).
+
+The project's own checks on that run and this database: ``make ir-share``
+passes (0.186% VDD, 0.200% VSS with the partition's), ``make outlines``
+passes, ``make scan-top`` passes (11 chains, 4,417 shifts, 11 minutes) and
+``make xcheck-top`` passes (5 control outputs known from cycle 4 through 3
+resets). ``make flat-timing`` (four sessions, 5 minutes) equals the
+hierarchical figures at the slow corner in both modes, and the shift-mode
+removal misses on ``rst_n`` of the second build are gone (D4), but it fails
+on hold at the fast corner: -0.010 ns from the input ``rec_ready`` to
+``u_rec_out/out_beat[9]`` (3 endpoints, down to -0.003 ns), against
++0.024 ns hierarchical. The input delay counts from the register that the
+constraints pick nearest the mean clock arrival; in the flat run that
+register arrives at 1.562 ns, while the hierarchical run's mean is
+1.793 ns, since the flat run also counts the partitions' registers, which
+arrive earlier. It is listed in ``signoff/pending``.
+
 The whole sign-off run of the first round's database (``-j 8 --record``,
 started at 2982954) was stopped once this round passed, while its DRC was
 running. Up to then it had passed every check but slack and electrical,

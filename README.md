@@ -104,13 +104,24 @@ pass.
   for three more detailed routes; the partition repairs with diodes only
   and needs none. The region was not located. The route stage is most of
   the top's 6.5 hours.
-- `make signoff` has not run end to end from a clean checkout: at the
-  stage times above (partition about 2.5 hours, top about 6.5, whole
-  sign-off of both about 2) it needs more than the 8 hours of one session
-  on this machine. Every stage was run through `make` from its inputs,
-  the partition from an empty build folder and the top from its floorplan;
-  the top's second ECO round was run by hand with the recipe's commands
-  (`runs/region_extractor_flow.rst`).
+- Flat timing (`make flat-timing`) fails on the top of 232a471: hold
+  -0.010 ns at the fast corner from the input `rec_ready` (3 endpoints),
+  which the hierarchical sign-off reads as met (+0.024 ns), because the
+  flat run's port reference register arrives 0.23 ns earlier
+  (`signoff/pending`). Neither more hold margin on that input nor a shared
+  reference for both runs has been tried.
+- `make signoff` has not run end to end from a clean checkout: the top's
+  flow alone took about 6.5 hours in the second build, and with the
+  partition (66 minutes from a clean checkout) and the whole sign-off of
+  both (about 2 hours) it needs more than one 8-hour session on this
+  machine. A clean clone of 09bcbd7 was started with `make signoff` and
+  stopped before landing: it rebuilt the partition to its views with a
+  byte-identical DEF and the same stage figures, and the top's floorplan
+  and placement with the same cell locations, but its clock-tree stage came
+  out 7 ps different (setup -0.146 against -0.153 ns, under the flow's
+  derate), so a clean rebuild of the top will not repeat its figures
+  exactly; the cause was not traced. The top's second ECO round was run by
+  hand with the recipe's commands (`runs/region_extractor_flow.rst`).
 - Surviving mutants are listed with their reasons in `tb/README.rst`.
 - The reset crossings need each reset pin low for at least 80 ns. Shorter
   `rst_n` pulses can make the core take a stale request (`make bench-probes`).
