@@ -115,7 +115,7 @@ pass.
   partition (66 minutes from a clean checkout) and the whole sign-off of
   both (about 2 hours) it needs more than one 8-hour session on this
   machine. A clean clone of 09bcbd7 was started with `make signoff` and
-  stopped before landing: it rebuilt the partition to its views with a
+  stopped in the top's first detailed route, 1 h 53 min in: it rebuilt the partition to its views with a
   byte-identical DEF and the same stage figures, and the top's floorplan
   and placement with the same cell locations, but its clock-tree stage came
   out 7 ps different (setup -0.146 against -0.153 ns, under the flow's
@@ -136,7 +136,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
+| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at e7f73e7 in 21 min 47 s): model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
 | `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make tile-place`, `make top-place` | the flow of one level through placement |
 | `make tile-views`, `make top-final` | the partition to GDS and its views, the top to GDS |
