@@ -19,6 +19,8 @@ the memory release withdrew the 1024x64 shape of the original plan.
 
 ![Routed partition (flow of ce5f276): SRAM column on the west, logic column on the east](runs/tile_labeler_routed.png)
 
+![Routed top after its two ECO rounds (flow of 232a471): four partitions round the spine, parent banks and record halves in it](runs/region_extractor_routed.png)
+
 ## Status
 
 Not signed off. The RTL is frozen at b696bd9 with the outlines of both levels
@@ -37,8 +39,8 @@ The top has been built twice on that partition's views (run record
 design review under "Review of the first routed top" (C1 to C5) and "Review
 of the second routed top" (D1 to D5). The second build (flows of 85f4598 to
 e99b49e) routed to 0 router violations and 0 antenna faults, and its whole
-sign-off run (`runs/region_extractor_signoff.rst`, recorded in
-`runs/signoff.csv`) ended SIGNOFF OPEN with 26 checks passing, DRC (862
+sign-off run (its figures recorded in `runs/signoff.csv` at 1901391) ended
+SIGNOFF OPEN with 26 checks passing, DRC (862
 rules) and LVS clean with the partitions and SRAMs as black boxes, and
 setup -1.033 ns, hold -0.031 ns, four slew pins, one SRAM load and clock slew
 at one reducer leaf open.
