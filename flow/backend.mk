@@ -68,3 +68,51 @@ tile-views: tile-final
 	    CORNERS=$$corner $(call session,$(TILE)/views_$$corner.log,flow/views.tcl); \
 	  done && \
 	  flow/stamp.sh write $(TILE)/views.stamp $(TILE_VIEWS_INPUTS) $(TOP_VIEWS); fi
+
+# Closure round of the partition, after the sign-off of its first finished
+# database (flow/eco_close.tcl), in $(TILE_CLOSE): the ECO, the final
+# database, GDS and views, one corner per session. The top is placed,
+# routed and repaired on the first views ($(TILE)/views); its own closure
+# round and everything after it read these. The partition's pins and
+# obstructions must not change, so the final LEF must equal the first.
+TILE_CLOSE := $(TILE)/close
+
+# $(call close_passes,LEVEL,STAGE,ENV): both passes of flow/eco_close.tcl on
+# build/LEVEL/STAGE, the second on the extraction of the first, into
+# build/LEVEL/close/5_eco.odb
+define close_passes
+$(3) CLOSE_INPUT=build/$(1) CLOSE_STAGE=$(2) CLOSE_DIR=build/$(1)/close CLOSE_OUTPUT=5_close1 CLOSE_PASS=1 \
+	    CORNERS='slow typical fast' $(call session,build/$(1)/close/5_close1.log,flow/eco_close.tcl) && \
+	  EXTRACT_STAGE=close/5_close1 $(call session,build/$(1)/close/5_extract1.log,flow/extract.tcl) && \
+	  $(3) CLOSE_INPUT=build/$(1)/close CLOSE_STAGE=5_close1 CLOSE_DIR=build/$(1)/close CLOSE_OUTPUT=5_eco CLOSE_PASS=2 \
+	    CORNERS='slow typical fast' $(call session,build/$(1)/close/5_close2.log,flow/eco_close.tcl) && \
+	  grep -h '^close:' build/$(1)/close/5_close1.log build/$(1)/close/5_close2.log | grep -v '^close: sizing u_\|^close: electrical, '
+endef
+TILE_CLOSE_VIEWS := $(TILE_CLOSE)/views/tile_labeler.lef \
+                    $(foreach corner,slow typical fast,$(TILE_CLOSE)/views/tile_labeler_$(corner).lib)
+TILE_CLOSE_INPUTS = $(TILE)/views.stamp flow/libs.tcl flow/close_views.tcl flow/eco_close.tcl flow/tile_finish.tcl \
+                    flow/views.tcl flow/gds_check.py $(TILE_SDC) constraints/tile_labeler.func.sdc \
+                    $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(KIT_GDS)
+.PHONY: tile-close
+tile-close: tile-views
+	@if flow/stamp.sh check $(TILE_CLOSE)/close.stamp $(TILE_CLOSE_INPUTS) $(TILE_CLOSE_VIEWS) 2>/dev/null; then \
+	  echo "tile-close: unchanged"; else \
+	  mkdir -p $(TILE_CLOSE) && \
+	  $(call close_passes,tile_labeler,6_final,) && \
+	  STAGE_DIR=$(TILE_CLOSE) $(call session,$(TILE_CLOSE)/6_final.log,flow/tile_finish.tcl) && \
+	  grep 'final:' $(TILE_CLOSE)/6_final.log && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
+	    --output $(TILE_CLOSE)/klayout.lyt --reference-dir $(TILE_CLOSE) --map-files $(KIT)/sg13g2.map \
+	    --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+	      $(foreach macro,$(TILE_MACROS),$(KIT)/lef/$(macro).lef) && \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=tile_labeler \
+	    -rd in_def=$(TILE_CLOSE)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(TILE_CLOSE)/klayout.lyt -rd out_file=$(TILE_CLOSE)/6_final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TILE_CLOSE)/6_gds.log 2>&1 || { tail -25 $(TILE_CLOSE)/6_gds.log; exit 1; } && \
+	  ! grep -i 'warning.*via\|error' $(TILE_CLOSE)/6_gds.log && \
+	  klayout -zz -rd gds=$(TILE_CLOSE)/6_final.gds -rd in_def=$(TILE_CLOSE)/6_final.def -r flow/gds_check.py && \
+	  for corner in slow typical fast; do \
+	    STAGE_DIR=$(TILE_CLOSE) CORNERS=$$corner $(call session,$(TILE_CLOSE)/views_$$corner.log,flow/views.tcl); \
+	  done && \
+	  flow/same_lef.sh $(TILE)/views/tile_labeler.lef $(TILE_CLOSE)/views/tile_labeler.lef && \
+	  flow/stamp.sh write $(TILE_CLOSE)/close.stamp $(TILE_CLOSE_INPUTS) $(TILE_CLOSE_VIEWS); fi

@@ -5,14 +5,6 @@ TOP_SDC := constraints/region_extractor.flow.sdc constraints/region_extractor.cl
            constraints/region_extractor.io.sdc
 TOP_KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(KIT)/gds/$(macro).gds)
 
-# The partition's GDS joins the stream once the partition is routed. Until
-# then the partition's cell is left empty and top-final stops after the via
-# check.
-TILE_GDS := $(wildcard $(TILE)/6_final.gds)
-
-# The kit's SRAM layouts hold a few empty bit-cell frames of their own
-TOP_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_.*$(if $(TILE_GDS),,|tile_labeler)
-
 # klayout -r returns 0 even when its script exits with an error, so the
 # counts of components and vias that gds_check.py prints are compared here.
 
@@ -57,42 +49,51 @@ top-eco: top-route
 	  grep -h 'eco:' $(TOP)/5_size2.log | grep -v 'eco: sizing u_' && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
-# Final database, DEF and netlist, then the GDS streamed from the DEF with
-# the kit's cell and SRAM layouts and the partition's own GDS. The .lyt names
+# Closure round, final database, DEF and netlist, then the GDS streamed from
+# the DEF with the kit's cell and SRAM layouts and the partition's own GDS,
+# in $(TOP_CLOSE). The round (flow/eco_close.tcl) reads the extraction of
+# 5_eco and the partition's final views from its own closure round
+# (tile-close); so do the final stage and the top's views. The .lyt names
 # its LEFs relative to the DEF's folder, so it is written there.
-TOP_FINAL_INPUTS = $(TOP)/eco.stamp flow/libs.tcl flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) $(TOP_VIEWS) \
-                   $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_GDS)
-top-final: top-eco
-	@if flow/stamp.sh check $(TOP)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
-	  $(call session,$(TOP)/6_final.log,flow/top_finish.tcl) && \
-	  grep 'final:' $(TOP)/6_final.log && \
+TOP_CLOSE := $(TOP)/close
+TOP_CLOSE_ENV = ABSTRACTS= CLOSE_VIEWS=$(TILE_CLOSE)/views
+TOP_FINAL_INPUTS = $(TOP)/eco.stamp $(TILE_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
+                   flow/eco_close.tcl flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) \
+                   constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS) \
+                   $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds
+top-final: top-eco tile-close
+	@if flow/stamp.sh check $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
+	  mkdir -p $(TOP_CLOSE) && \
+	  EXTRACT_STAGE=5_eco $(call session,$(TOP)/5_extract3.log,flow/extract.tcl) && \
+	  $(call close_passes,region_extractor,5_eco,$(TOP_CLOSE_ENV)) && \
+	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) $(call session,$(TOP_CLOSE)/6_final.log,flow/top_finish.tcl) && \
+	  grep 'final:' $(TOP_CLOSE)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
-	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) --map-files $(KIT)/sg13g2.map \
+	    --output $(TOP_CLOSE)/klayout.lyt --reference-dir $(TOP_CLOSE) --map-files $(KIT)/sg13g2.map \
 	    --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
-	      $(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(TILE)/views/tile_labeler.lef && \
-	  GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=region_extractor \
-	    -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TILE_GDS)" -rd seal_file= -rd layer_map= \
-	    -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/6_final.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || { tail -25 $(TOP)/6_gds.log; exit 1; } && \
-	  ! grep -i 'warning.*via\|error' $(TOP)/6_gds.log && \
-	  klayout -zz -rd gds=$(TOP)/6_final.gds -rd in_def=$(TOP)/6_final.def -r flow/gds_check.py \
-	    | tee $(TOP)/6_gds_check.log && \
+	      $(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(TILE_CLOSE)/views/tile_labeler.lef && \
+	  GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=region_extractor \
+	    -rd in_def=$(TOP_CLOSE)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_CLOSE)/klayout.lyt -rd out_file=$(TOP_CLOSE)/6_final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_CLOSE)/6_gds.log 2>&1 || { tail -25 $(TOP_CLOSE)/6_gds.log; exit 1; } && \
+	  ! grep -i 'warning.*via\|error' $(TOP_CLOSE)/6_gds.log && \
+	  klayout -zz -rd gds=$(TOP_CLOSE)/6_final.gds -rd in_def=$(TOP_CLOSE)/6_final.def -r flow/gds_check.py \
+	    | tee $(TOP_CLOSE)/6_gds_check.log && \
 	  awk '/^gds_check:/ { found = 1; bad = $$2 != $$4 || $$6 != $$8 || $$6 == 0 } END { exit !found || bad }' \
-	    $(TOP)/6_gds_check.log && \
-	  if [ -z "$(TILE_GDS)" ]; then echo "final: GDS incomplete, $(TILE)/6_final.gds does not exist yet"; exit 1; fi && \
-	  flow/stamp.sh write $(TOP)/final.stamp $(TOP_FINAL_INPUTS); fi
+	    $(TOP_CLOSE)/6_gds_check.log && \
+	  flow/stamp.sh write $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); fi
 
 # Views of the top for the chip, one corner per session
-TOP_VIEWS_INPUTS = $(TOP)/final.stamp flow/libs.tcl flow/views.tcl $(TOP_SDC)
-TOP_OWN_VIEWS := $(TOP)/views/region_extractor.lef \
-                 $(foreach corner,slow typical fast,$(TOP)/views/region_extractor_$(corner).lib)
+TOP_VIEWS_INPUTS = $(TOP_CLOSE)/final.stamp flow/libs.tcl flow/close_views.tcl flow/views.tcl $(TOP_SDC)
+TOP_OWN_VIEWS := $(TOP_CLOSE)/views/region_extractor.lef \
+                 $(foreach corner,slow typical fast,$(TOP_CLOSE)/views/region_extractor_$(corner).lib)
 .PHONY: top-views handoff-collect
 top-views: top-final
-	@if flow/stamp.sh check $(TOP)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS) 2>/dev/null; then echo "top-views: unchanged"; else \
+	@if flow/stamp.sh check $(TOP_CLOSE)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS) 2>/dev/null; then echo "top-views: unchanged"; else \
 	  for corner in slow typical fast; do \
-	    CORNERS=$$corner $(call session,$(TOP)/views_$$corner.log,flow/views.tcl) || exit 1; \
+	    $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) CORNERS=$$corner $(call session,$(TOP_CLOSE)/views_$$corner.log,flow/views.tcl) || exit 1; \
 	  done && \
-	  flow/stamp.sh write $(TOP)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS); fi
+	  flow/stamp.sh write $(TOP_CLOSE)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS); fi
 
 # Hand-off views of both levels in build/handoff: GDS, LEF, Liberty per
 # corner, netlist, SPEF per corner, and the SDC of both modes
@@ -100,10 +101,10 @@ HANDOFF := build/handoff
 handoff-collect: top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile_labeler $(HANDOFF)/region_extractor
 	for level in tile_labeler region_extractor; do \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/views/$$level.lef \
-	    build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp build/$$level/close/6_final.gds build/$$level/close/6_final.v build/$$level/close/views/$$level.lef \
+	    build/$$level/close/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  for corner in slow typical fast; do \
-	    cp build/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	    cp build/$$level/close/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.clocks.sdc \
 	    constraints/$$level.io.sdc $(HANDOFF)/$$level/ && \

@@ -1,38 +1,42 @@
 # region_extractor final database, netlist, parasitics and timing at both corners
 
 source flow/libs.tcl
-read_db build/$level/5_eco.odb
+source flow/close_views.tcl
+# STAGE_DIR names the folder of the input (5_eco.odb) and of the results;
+# build/LEVEL unless set. The closure round's folder is build/LEVEL/close.
+set dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/$level"}]
+read_db $dir/5_eco.odb
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
-set reports build/$level/reports
+set reports $dir/reports
 file mkdir $reports
 
 # Final database, DEF and netlist
 # All are written ahead of extraction, which drops the router's patches.
 global_connect
-write_db build/$level/6_final.odb
-write_def build/$level/6_final.def
+write_db $dir/6_final.odb
+write_def $dir/6_final.def
 set fill {}
 foreach cell [get_lib_cells {*/sg13g2_fill_* */sg13g2_decap_*}] {
   lappend fill [get_name $cell]
 }
-write_verilog -remove_cells [lsort -unique $fill] build/$level/6_final.v
+write_verilog -remove_cells [lsort -unique $fill] $dir/6_final.v
 
 # Parasitics
 # IHP's extraction rules are nominal. The slow and fast corners take them
 # with capacitance 12% up and down, as in the partition.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
-write_spef build/$level/6_final.spef
-set spef [read [set channel [open build/$level/6_final.spef]]]
+write_spef $dir/6_final.spef
+set spef [read [set channel [open $dir/6_final.spef]]]
 close $channel
 foreach {corner scale} {slow 1.12 typical 1.0 fast 0.88} {
-  set channel [open build/$level/6_final_$corner.spef w]
+  set channel [open $dir/6_final_$corner.spef w]
   puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
   close $channel
 }
 foreach corner $corners {
-  read_spef -corner $corner build/$level/6_final_$corner.spef
+  read_spef -corner $corner $dir/6_final_$corner.spef
 }
 
 # Constraints on the built tree
@@ -75,4 +79,4 @@ report_design_area
 
 # Picture
 set width [ord::dbu_to_microns [[$block getDieArea] dx]]
-save_image -resolution [expr {$width / 700.0}] build/$level/6_final.png
+save_image -resolution [expr {$width / 700.0}] $dir/6_final.png

@@ -3,9 +3,12 @@
 # the Makefile runs this once per corner (CORNERS = slow, typical or fast).
 
 source flow/libs.tcl
-read_db build/$level/6_final.odb
-read_spef -corner $corners build/$level/6_final_$corners.spef
-file mkdir build/$level/views
+source flow/close_views.tcl
+# STAGE_DIR: the folder of the routed level, build/LEVEL unless set
+set dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/$level"}]
+read_db $dir/6_final.odb
+read_spef -corner $corners $dir/6_final_$corners.spef
+file mkdir $dir/views
 
 # Constraints without the clock ports' drivers
 # write_timing_model would count the driver into every arc, and the level
@@ -16,8 +19,8 @@ read_sdc constraints/$level.flow.sdc
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corners -cell_name $level \
-  build/$level/views/${level}_$corners.lib
+  $dir/views/${level}_$corners.lib
 
 if {$corners eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $dir/views/$level.lef
 }

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/region_extractor/1_synth.v"
-odb = "build/region_extractor/6_final.odb"
-gds = "build/region_extractor/6_final.gds"
+odb = "build/region_extractor/close/6_final.odb"
+gds = "build/region_extractor/close/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
@@ -23,10 +23,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "tile_labeler"
-lef = "build/tile_labeler/views/tile_labeler.lef"
-gds = "build/tile_labeler/6_final.gds"
+lef = "build/tile_labeler/close/views/tile_labeler.lef"
+gds = "build/tile_labeler/close/6_final.gds"
 report = "build/signoff/tile_labeler.full/report.json"
-lib = { slow = "build/tile_labeler/views/tile_labeler_slow.lib", typical = "build/tile_labeler/views/tile_labeler_typical.lib", fast = "build/tile_labeler/views/tile_labeler_fast.lib" }
+lib = { slow = "build/tile_labeler/close/views/tile_labeler_slow.lib", typical = "build/tile_labeler/close/views/tile_labeler_typical.lib", fast = "build/tile_labeler/close/views/tile_labeler_fast.lib" }
 
 [[mode]]
 name = "func"

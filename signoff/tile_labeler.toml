@@ -4,8 +4,8 @@ design = "designs/tile_labeler.json"
 
 [files]
 synth = "build/tile_labeler/1_synth.v"
-odb = "build/tile_labeler/6_final.odb"
-gds = "build/tile_labeler/6_final.gds"
+odb = "build/tile_labeler/close/6_final.odb"
+gds = "build/tile_labeler/close/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

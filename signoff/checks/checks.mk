@@ -8,6 +8,7 @@ CHECKS_TOP_FULL ?= build/signoff/region_extractor.full
 CHECKS_TILE_FULL ?= build/signoff/tile_labeler.full
 
 .PHONY: checks flat-timing ir-share outlines checks-faults fault-flat-timing fault-flat-annotation fault-ir-share fault-outlines fault-frozen
+.PHONY: fault-same-lef
 
 checks: flat-timing ir-share outlines
 
@@ -44,8 +45,8 @@ ir-share:
 
 # Outlines, on the newest placed or routed top
 outlines:
-	OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/6_final.odb \
-	OUTLINES_TOP="build/region_extractor/3_place.odb build/region_extractor/6_final.odb" \
+	OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/close/6_final.odb \
+	OUTLINES_TOP="build/region_extractor/3_place.odb build/region_extractor/close/6_final.odb" \
 	  $(CHECKS_OPENROAD) signoff/checks/outlines.tcl
 
 # Each check on a deliberately bad input must fail, for the reason given.
@@ -54,7 +55,7 @@ expect_failure = if $(3) > $(1) 2>&1; then tail -3 $(1); echo "$(1): the check p
   grep -q -- '$(2)' $(1) || { tail -3 $(1); echo "$(1): no '$(2)' in the failure"; exit 1; }; \
   echo "$(1): failed as it should"; tail -1 $(1)
 
-checks-faults: fault-flat-timing fault-flat-annotation fault-ir-share fault-outlines fault-frozen
+checks-faults: fault-flat-timing fault-flat-annotation fault-ir-share fault-outlines fault-frozen fault-same-lef
 
 # A setup uncertainty longer than the core period makes every setup path fail.
 $(CHECKS_FAULTS)/impossible.func.sdc:
@@ -91,21 +92,29 @@ fault-ir-share:
 
 fault-outlines:
 	@mkdir -p $(CHECKS_FAULTS)
-	MOVE_FROM=$$(ls -t build/region_extractor/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
+	MOVE_FROM=$$(ls -t build/region_extractor/close/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
 	MOVE_TO=$(CHECKS_FAULTS)/moved.odb $(CHECKS_OPENROAD) signoff/checks/move_partition.tcl > $(CHECKS_FAULTS)/moved.log 2>&1 \
 	  || { tail -3 $(CHECKS_FAULTS)/moved.log; exit 1; }
 	@$(call expect_failure,$(CHECKS_FAULTS)/outlines.log,north channel is,\
-	  OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/6_final.odb \
+	  OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/close/6_final.odb \
 	  OUTLINES_TOP=$(CHECKS_FAULTS)/moved.odb $(CHECKS_OPENROAD) signoff/checks/outlines.tcl)
 
 fault-frozen:
 	@mkdir -p $(CHECKS_FAULTS)
-	GROW_FROM=$$(ls -t build/region_extractor/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
+	GROW_FROM=$$(ls -t build/region_extractor/close/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
 	GROW_TO=$(CHECKS_FAULTS)/grown.odb $(CHECKS_OPENROAD) signoff/checks/grow_die.tcl > $(CHECKS_FAULTS)/grown.log 2>&1 \
 	  || { tail -3 $(CHECKS_FAULTS)/grown.log; exit 1; }
 	@$(call expect_failure,$(CHECKS_FAULTS)/frozen.log,outline differs from the RTL freeze,\
-	  OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/6_final.odb \
+	  OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/close/6_final.odb \
 	  OUTLINES_TOP=$(CHECKS_FAULTS)/grown.odb $(CHECKS_OPENROAD) signoff/checks/outlines.tcl)
+
+# The partition's final LEF with one pin moved by 0.48 um must not pass as its first
+fault-same-lef:
+	@mkdir -p $(CHECKS_FAULTS)
+	awk '/^ *PIN / && !done { pin = 1 } pin && /^ *RECT / && !done { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done = 1 } { print }' \
+	  build/tile_labeler/views/tile_labeler.lef > $(CHECKS_FAULTS)/moved_pin.lef
+	@$(call expect_failure,$(CHECKS_FAULTS)/same_lef.log,differs from,\
+	  flow/same_lef.sh build/tile_labeler/views/tile_labeler.lef $(CHECKS_FAULTS)/moved_pin.lef)
 
 .PHONY: FORCE
 FORCE:
