@@ -49,8 +49,9 @@ include flow/backend.mk
 include flow/top_backend.mk
 
 # Every level from a clean checkout to GDS, then signoff and the own checks.
-# The top starts from the partition's routed views. The partition's GDS must
-# exist when make reads top_backend.mk, so the top runs in a second make.
+# The top is placed and routed on the partition's first routed views, and its
+# closure round and final stage read the views of the partition's closure
+# round (flow/backend.mk, tile-close).
 signoff:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-final

@@ -452,3 +452,83 @@ that pass's own timing run and added the second round (232a471).
        the paths before the delay-gate rule was reached, added one repeater
        and one clock buffer, and rerouted 14 nets.
      - top sign-off, slack, electrical and clocks
+
+Review of the first sign-off of both levels
+===========================================
+
+The partition's whole sign-off run (flow of ce5f276) and the top's (flow of
+232a471, recorded at e680a34), and the top's flat timing, were read path by
+path with the pins' places taken from the final databases. Five cases
+follow; each is repaired by the closure round of ``flow/eco_close.tcl``
+(8d7b00d), which runs at both levels after the first finished database, in
+two passes, the second on the first pass's extraction. The partition's
+final LEF must equal its first (``flow/same_lef.sh``), so the top keeps its
+placement and routing and only its closure round and what follows read the
+partition's final views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - 
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A leaf buffer of the partition's fill-unit gated clock drove three
+       registers in the port band (``word_count``, ``write_bank``) and
+       three at the pixel channel (``write_data``), about 600 um apart. The
+       ECO round that moves leaves to the middle of their loads put it over
+       the SRAM column: 417 ps of clock slew at typical against 150 ps.
+     - moderate
+     - A leaf whose register pins exceed 0.14 ns at typical and whose
+       loads fall into two groups more than 100 um apart is split: a copy of
+       the buffer on the same input net drives the far group, and each
+       buffer stands at the middle of its own group.
+     - partition sign-off, clocks ``slew/func/typ_1p20V_25C``
+   * - E2
+     - ``rst_n`` missed recovery by 0.025 ns at the slow corner into five
+       fill-unit ``write_data`` registers, through a ``sg13g2_buf_1`` that
+       drove 125 fF (0.65 ns). The partition's ECO rounds repair with
+       ``repair_timing``, which leaves recovery paths alone.
+     - moderate
+     - Sizing on every setup and recovery path within 0.05 ns at the slow
+       corner, as the top's ECO does for setup: the buffer went to
+       ``sg13g2_buf_2``, and the flow's extraction read +0.061 ns.
+     - partition sign-off, slack ``recovery/func/slow_1p08V_125C``
+   * - E3
+     - One SRAM data pin at 0.598 ns against its 0.595 ns slew limit and one
+       buffer at 344 fF against 300 fF: both were within a few per cent of
+       the limit in the flow's extraction, and over it in sign-off's.
+     - minor
+     - Drivers of pins over a limit with 8% more wire capacitance than
+       extracted are upsized, or get a ``sg13g2_buf_8`` beside them where no
+       larger drive exists; the first partition pass changed eight drivers.
+     - partition and top sign-off, electrical
+   * - E4
+     - The first pass of the closure round on the partition moved
+       ``word_count[8]``'s clock 0.2 ns earlier with the split of E1. Its
+       scan path into ``read_bank``'s scan input then missed hold by
+       0.102 ns at the fast corner in the extraction after the pass, which
+       the pass itself, judging the split leaf on the old wires, did not
+       see.
+     - major
+     - A second pass on the first pass's extraction, with hold judged with
+       ``scan_en`` and ``test_mode`` free so that shift paths count: one
+       delay gate ahead of ``read_bank``'s scan input, hold +0.055 ns.
+     - partition sign-off, slack ``hold/shift``
+   * - E5
+     - Flat timing of the top found hold -0.010 ns at the fast corner from
+       the input ``rec_ready`` into ``u_rec_out/out_beat[9]`` (3 endpoints),
+       where the hierarchical run on the flow's extraction reads +0.13 ns:
+       the port budget counts from the register nearest the mean clock
+       arrival, and with the partitions' registers counted too, that
+       reference arrives about 0.14 ns earlier at the fast corner.
+     - moderate
+     - At the top only, one delay gate behind the input buffer of each input
+       port with a hold endpoint under 0.16 ns (0.02 ns plus that offset) at
+       the fast corner, where the buffer's output has 1 ns of setup slack.
+       On the top of 232a471 this rule picks ``rec_ready`` and three
+       ``apb_pwdata`` bits.
+     - flat timing (``make flat-timing``)

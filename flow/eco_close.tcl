@@ -30,7 +30,10 @@
 #   4. puts a sg13g2_dlygate4sd3_1 ahead of each hold endpoint at the fast
 #      corner under 0.02 ns, and under 0.06 ns on paths from an input port,
 #      where the pin has 1 ns of setup slack at the slow corner to give, with
-#      scan_en and test_mode free, so that shift paths count too.
+#      scan_en and test_mode free, so that shift paths count too;
+#   5. at the top, puts one behind the input buffer of each input port with
+#      a hold endpoint under 0.16 ns, for the flat run's earlier port
+#      reference.
 # Only the new and changed cells move in legalization, and only their nets
 # are routed again. The round runs twice (CLOSE_PASS 1 and 2), the second
 # time on the extraction of the first: the nets that the first pass changes
@@ -42,8 +45,9 @@
 # Environment: CLOSE_INPUT, the folder of the input database; CLOSE_STAGE,
 # its name (6_final unless set), beside STAGE_CORNER.spef; CLOSE_DIR, the
 # folder that takes the output database (CLOSE_OUTPUT, 5_eco unless set) and
-# the reports; CLOSE_PASS, 1 or 2; CLOSE_VIEWS, at the top, the folder of the partition's final
-# views (with ABSTRACTS empty, so that flow/libs.tcl reads none).
+# the reports; CLOSE_PASS, 1 or 2; CLOSE_VIEWS, at the top, the folder of
+# the partition's final views (with ABSTRACTS empty, so that flow/libs.tcl
+# reads none).
 
 source flow/libs.tcl
 source flow/close_views.tcl
@@ -401,8 +405,60 @@ dict for {name slack} $hold_pins {
   dict set changed_cells [$gate getName] 1
   puts [format "close: delay gate %s ahead of %s (hold %.3f ns at the fast corner)" [$gate getName] $name $slack]
 }
-puts [format "close: after %d delay gates, hold %.3f ns at the fast corner with scan_en and test_mode free" \
-  $gates [path_slack min fast]]
+
+# 5. Input ports of a level that holds partitions (CLOSE_VIEWS set)
+# Flat timing of the top of 232a471 found hold -0.010 ns at the fast corner
+# from rec_ready into u_rec_out/out_beat[9], which the hierarchical run reads
+# as +0.13 ns on the flow's extraction: the port budget counts from the
+# register nearest the mean clock arrival, and with the partitions' registers
+# counted too that reference arrives about 0.14 ns earlier at the fast
+# corner. Each input port with a hold endpoint under 0.16 ns (0.02 plus
+# that offset) gets one delay gate behind its input buffer, ahead of all of
+# the buffer's loads, where the buffer's output has 1 ns of setup slack.
+set port_gates 0
+if {[info exists ::env(CLOSE_VIEWS)] && $::env(CLOSE_VIEWS) ne ""} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner fast -from [all_inputs] -slack_max 0.16 -group_path_count 1000 \
+    -endpoint_path_count 1 -format short
+  set text [sta::redirect_string_end]
+  set ports {}
+  foreach line [split $text \n] {
+    if {[regexp {^Startpoint: (\S+) \(input port} $line -> port]} {
+      dict set ports $port 1
+    }
+  }
+  foreach port [dict keys $ports] {
+    set net [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend loads $pin
+      }
+    }
+    if {[$net getSigType] ne "SIGNAL" || [llength $loads] != 1
+        || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      puts "close: input $port has hold under 0.16 ns and no single input buffer, left alone"
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set output [sta::find_pin [$buffer getName]/X]
+    if {[get_property $output slack_max] <= 1.0} {
+      puts "close: input $port has hold under 0.16 ns and less than 1 ns of setup slack, left alone"
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    incr port_gates
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $output] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_${pass_tag}_port_dly_$port_gates -net_name eco_${pass_tag}_port_dly_${port_gates}_net]
+    set gate [sta::sta_to_db_inst $cell]
+    $gate setPlacementStatus PLACED
+    dict set changed_cells [$gate getName] 1
+    puts "close: delay gate [$gate getName] behind [$buffer getName], the input buffer of $port"
+  }
+}
+puts [format "close: after %d delay gates and %d at input ports, hold %.3f ns at the fast corner with scan_en and test_mode free" \
+  $gates $port_gates [path_slack min fast]]
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${pass_tag}_hold_after.rpt
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
