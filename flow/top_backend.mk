@@ -49,24 +49,36 @@ top-eco: top-route
 	  grep -h 'eco:' $(TOP)/5_size2.log | grep -v 'eco: sizing u_' && \
 	  flow/stamp.sh write $(TOP)/eco.stamp $(TOP_ECO_INPUTS); fi
 
-# Closure round, final database, DEF and netlist, then the GDS streamed from
-# the DEF with the kit's cell and SRAM layouts and the partition's own GDS,
-# in $(TOP_CLOSE). The round (flow/eco_close.tcl) reads the extraction of
-# 5_eco and the partition's final views from its own closure round
-# (tile-close); so do the final stage and the top's views. The .lyt names
-# its LEFs relative to the DEF's folder, so it is written there.
+# Closure round (flow/eco_close.tcl, two passes) on the extraction of 5_eco
+# and the partition's final views from its own closure round (tile-close),
+# in $(TOP_CLOSE); the stages after it read those views too.
 TOP_CLOSE := $(TOP)/close
 TOP_CLOSE_ENV = ABSTRACTS= CLOSE_VIEWS=$(TILE_CLOSE)/views
-TOP_FINAL_INPUTS = $(TOP)/eco.stamp $(TILE_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
-                   flow/eco_close.tcl flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) \
-                   constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS) \
-                   $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds
-top-final: top-eco tile-close
-	@if flow/stamp.sh check $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
+TOP_CLOSE_INPUTS = $(TOP)/eco.stamp $(TILE_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
+                   flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
+.PHONY: top-close
+top-close: top-eco tile-close
+	@if flow/stamp.sh check $(TOP_CLOSE)/close.stamp $(TOP_CLOSE_INPUTS); then echo "top-close: unchanged"; else \
 	  mkdir -p $(TOP_CLOSE) && \
 	  EXTRACT_STAGE=5_eco $(call session,$(TOP)/5_extract3.log,flow/extract.tcl) && \
 	  $(call close_passes,region_extractor,5_eco,$(TOP_CLOSE_ENV)) && \
-	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) $(call session,$(TOP_CLOSE)/6_final.log,flow/top_finish.tcl) && \
+	  flow/stamp.sh write $(TOP_CLOSE)/close.stamp $(TOP_CLOSE_INPUTS); fi
+
+# Input-port hold for flat timing (flow/eco_ports.tcl) on the closure round's
+# extraction, then the final database, DEF and netlist, and the GDS streamed
+# from the DEF with the kit's cell and SRAM layouts and the partition's own
+# GDS. The .lyt names its LEFs relative to the DEF's folder, so it is
+# written there.
+TOP_FINAL_INPUTS = $(TOP_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/eco_ports.tcl \
+                   flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) constraints/region_extractor.func.sdc \
+                   $(TILE_CLOSE_VIEWS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds
+top-final: top-close
+	@if flow/stamp.sh check $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
+	  EXTRACT_STAGE=close/5_eco $(call session,$(TOP_CLOSE)/5_extract2.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) CORNERS='slow typical fast' $(call session,$(TOP_CLOSE)/5_ports.log,flow/eco_ports.tcl) && \
+	  grep '^ports:' $(TOP_CLOSE)/5_ports.log | grep -v '^ports: delay gate' && \
+	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) FINISH_INPUT=5_ports \
+	    $(call session,$(TOP_CLOSE)/6_final.log,flow/top_finish.tcl) && \
 	  grep 'final:' $(TOP_CLOSE)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
 	    --output $(TOP_CLOSE)/klayout.lyt --reference-dir $(TOP_CLOSE) --map-files $(KIT)/sg13g2.map \
