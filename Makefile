@@ -72,6 +72,6 @@ signoff-own:
 	scripts/own_check.sh ir-share $(MAKE) --no-print-directory ir-share
 	scripts/own_check.sh flat-timing $(MAKE) --no-print-directory flat-timing
 	scripts/own_check.sh xcheck-tile $(MAKE) --no-print-directory xcheck-tile NETLIST_TILE=build/tile_labeler/close/6_final.v
-	scripts/own_check.sh xcheck-top $(MAKE) --no-print-directory xcheck-top NETLIST_TILE=build/tile_labeler/close/6_final.v NETLIST_TOP=build/region_extractor/close/6_final.v
+	scripts/own_check.sh xcheck-top $(MAKE) --no-print-directory xcheck-top NETLIST_TILE=build/tile_labeler/close/6_final.v NETLIST_TOP=build/region_extractor/final/6_final.v
 	scripts/own_check.sh scan-tile $(MAKE) --no-print-directory scan-tile
 	scripts/own_check.sh scan-top $(MAKE) --no-print-directory scan-top

@@ -17,12 +17,13 @@
 # (0.02 ns plus that offset), with scan_en and test_mode free, where the
 # endpoint has 1 ns of setup slack at the slow corner. Only the new gates
 # move in legalization, and only their nets are routed again. It writes
-# build/LEVEL/close/5_ports.odb.
+# build/LEVEL/final/5_eco.odb, the final stage's input.
 
 source flow/libs.tcl
 source flow/close_views.tcl
 set dir build/$level/close
-set reports $dir/reports
+set final build/$level/final
+set reports $final/reports
 file mkdir $reports
 read_db $dir/5_eco.odb
 keep_plan_flops
@@ -150,4 +151,4 @@ if {[file exists $reports/5_ports_drc.rpt]} {
 }
 puts "ports: $violations DRC violations, [check_antennas] antenna violations after the route and $rounds repair rounds"
 
-write_db $dir/5_ports.odb
+write_db $final/5_eco.odb

@@ -67,45 +67,46 @@ top-close: top-eco tile-close
 # Input-port hold for flat timing (flow/eco_ports.tcl) on the closure round's
 # extraction, then the final database, DEF and netlist, and the GDS streamed
 # from the DEF with the kit's cell and SRAM layouts and the partition's own
-# GDS. The .lyt names its LEFs relative to the DEF's folder, so it is
-# written there.
+# GDS, all in $(TOP_FINAL). The .lyt names its LEFs relative to the DEF's
+# folder, so it is written there.
+TOP_FINAL := $(TOP)/final
 TOP_FINAL_INPUTS = $(TOP_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/eco_ports.tcl \
                    flow/top_finish.tcl flow/gds_check.py $(TOP_SDC) constraints/region_extractor.func.sdc \
                    $(TILE_CLOSE_VIEWS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds
 top-final: top-close
-	@if flow/stamp.sh check $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
+	@if flow/stamp.sh check $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
+	  mkdir -p $(TOP_FINAL) && \
 	  EXTRACT_STAGE=close/5_eco $(call session,$(TOP_CLOSE)/5_extract2.log,flow/extract.tcl) && \
-	  $(TOP_CLOSE_ENV) CORNERS='slow typical fast' $(call session,$(TOP_CLOSE)/5_ports.log,flow/eco_ports.tcl) && \
-	  grep '^ports:' $(TOP_CLOSE)/5_ports.log | grep -v '^ports: delay gate' && \
-	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) FINISH_INPUT=5_ports \
-	    $(call session,$(TOP_CLOSE)/6_final.log,flow/top_finish.tcl) && \
-	  grep 'final:' $(TOP_CLOSE)/6_final.log && \
+	  $(TOP_CLOSE_ENV) CORNERS='slow typical fast' $(call session,$(TOP_FINAL)/5_ports.log,flow/eco_ports.tcl) && \
+	  grep '^ports:' $(TOP_FINAL)/5_ports.log | grep -v '^ports: delay gate' && \
+	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_FINAL) $(call session,$(TOP_FINAL)/6_final.log,flow/top_finish.tcl) && \
+	  grep 'final:' $(TOP_FINAL)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
-	    --output $(TOP_CLOSE)/klayout.lyt --reference-dir $(TOP_CLOSE) --map-files $(KIT)/sg13g2.map \
+	    --output $(TOP_FINAL)/klayout.lyt --reference-dir $(TOP_CLOSE) --map-files $(KIT)/sg13g2.map \
 	    --lef-files $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
 	      $(foreach macro,$(TOP_MACROS),$(KIT)/lef/$(macro).lef) $(TILE_CLOSE)/views/tile_labeler.lef && \
 	  GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=region_extractor \
-	    -rd in_def=$(TOP_CLOSE)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_CLOSE)/klayout.lyt -rd out_file=$(TOP_CLOSE)/6_final.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_CLOSE)/6_gds.log 2>&1 || { tail -25 $(TOP_CLOSE)/6_gds.log; exit 1; } && \
-	  ! grep -i 'warning.*via\|error' $(TOP_CLOSE)/6_gds.log && \
-	  klayout -zz -rd gds=$(TOP_CLOSE)/6_final.gds -rd in_def=$(TOP_CLOSE)/6_final.def -r flow/gds_check.py \
-	    | tee $(TOP_CLOSE)/6_gds_check.log && \
+	    -rd in_def=$(TOP_FINAL)/6_final.def -rd in_files="$(TOP_KIT_GDS) $(TILE_CLOSE)/6_final.gds" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd out_file=$(TOP_FINAL)/6_final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_FINAL)/6_gds.log 2>&1 || { tail -25 $(TOP_FINAL)/6_gds.log; exit 1; } && \
+	  ! grep -i 'warning.*via\|error' $(TOP_FINAL)/6_gds.log && \
+	  klayout -zz -rd gds=$(TOP_FINAL)/6_final.gds -rd in_def=$(TOP_FINAL)/6_final.def -r flow/gds_check.py \
+	    | tee $(TOP_FINAL)/6_gds_check.log && \
 	  awk '/^gds_check:/ { found = 1; bad = $$2 != $$4 || $$6 != $$8 || $$6 == 0 } END { exit !found || bad }' \
-	    $(TOP_CLOSE)/6_gds_check.log && \
-	  flow/stamp.sh write $(TOP_CLOSE)/final.stamp $(TOP_FINAL_INPUTS); fi
+	    $(TOP_FINAL)/6_gds_check.log && \
+	  flow/stamp.sh write $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); fi
 
 # Views of the top for the chip, one corner per session
-TOP_VIEWS_INPUTS = $(TOP_CLOSE)/final.stamp flow/libs.tcl flow/close_views.tcl flow/views.tcl $(TOP_SDC)
-TOP_OWN_VIEWS := $(TOP_CLOSE)/views/region_extractor.lef \
-                 $(foreach corner,slow typical fast,$(TOP_CLOSE)/views/region_extractor_$(corner).lib)
+TOP_VIEWS_INPUTS = $(TOP_FINAL)/final.stamp flow/libs.tcl flow/close_views.tcl flow/views.tcl $(TOP_SDC)
+TOP_OWN_VIEWS := $(TOP_FINAL)/views/region_extractor.lef \
+                 $(foreach corner,slow typical fast,$(TOP_FINAL)/views/region_extractor_$(corner).lib)
 .PHONY: top-views handoff-collect
 top-views: top-final
-	@if flow/stamp.sh check $(TOP_CLOSE)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS) 2>/dev/null; then echo "top-views: unchanged"; else \
+	@if flow/stamp.sh check $(TOP_FINAL)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS) 2>/dev/null; then echo "top-views: unchanged"; else \
 	  for corner in slow typical fast; do \
-	    $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_CLOSE) CORNERS=$$corner $(call session,$(TOP_CLOSE)/views_$$corner.log,flow/views.tcl) || exit 1; \
+	    $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_FINAL) CORNERS=$$corner $(call session,$(TOP_FINAL)/views_$$corner.log,flow/views.tcl) || exit 1; \
 	  done && \
-	  flow/stamp.sh write $(TOP_CLOSE)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS); fi
+	  flow/stamp.sh write $(TOP_FINAL)/views.stamp $(TOP_VIEWS_INPUTS) $(TOP_OWN_VIEWS); fi
 
 # Hand-off views of both levels in build/handoff: GDS, LEF, Liberty per
 # corner, netlist, SPEF per corner, and the SDC of both modes
@@ -113,10 +114,10 @@ HANDOFF := build/handoff
 handoff-collect: top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile_labeler $(HANDOFF)/region_extractor
 	for level in tile_labeler region_extractor; do \
-	  cp build/$$level/close/6_final.gds build/$$level/close/6_final.v build/$$level/close/views/$$level.lef \
-	    build/$$level/close/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  dir=build/$$level/$$(if [ $$level = tile_labeler ]; then echo close; else echo final; fi) && \
+	  cp $$dir/6_final.gds $$dir/6_final.v $$dir/views/$$level.lef $$dir/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  for corner in slow typical fast; do \
-	    cp build/$$level/close/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	    cp $$dir/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.clocks.sdc \
 	    constraints/$$level.io.sdc $(HANDOFF)/$$level/ && \

@@ -2,11 +2,11 @@
 
 source flow/libs.tcl
 source flow/close_views.tcl
-# STAGE_DIR names the folder of the input and of the results; build/LEVEL
-# unless set. The closure round's folder is build/LEVEL/close. FINISH_INPUT
-# names the input database in it (5_eco unless set).
+# STAGE_DIR names the folder of the input (5_eco.odb) and of the results;
+# build/LEVEL unless set: build/LEVEL/final for the final stage after the
+# closure round.
 set dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : "build/$level"}]
-read_db $dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_eco"}].odb
+read_db $dir/5_eco.odb
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set reports $dir/reports

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/region_extractor/1_synth.v"
-odb = "build/region_extractor/close/6_final.odb"
-gds = "build/region_extractor/close/6_final.gds"
+odb = "build/region_extractor/final/6_final.odb"
+gds = "build/region_extractor/final/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"

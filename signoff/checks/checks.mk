@@ -46,7 +46,7 @@ ir-share:
 # Outlines, on the newest placed or routed top
 outlines:
 	OUTLINES_TILE_FLOORPLAN=build/tile_labeler/2_floorplan.odb OUTLINES_TILE_FINAL=build/tile_labeler/close/6_final.odb \
-	OUTLINES_TOP="build/region_extractor/3_place.odb build/region_extractor/close/6_final.odb" \
+	OUTLINES_TOP="build/region_extractor/3_place.odb build/region_extractor/final/6_final.odb" \
 	  $(CHECKS_OPENROAD) signoff/checks/outlines.tcl
 
 # Each check on a deliberately bad input must fail, for the reason given.
@@ -92,7 +92,7 @@ fault-ir-share:
 
 fault-outlines:
 	@mkdir -p $(CHECKS_FAULTS)
-	MOVE_FROM=$$(ls -t build/region_extractor/close/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
+	MOVE_FROM=$$(ls -t build/region_extractor/final/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
 	MOVE_TO=$(CHECKS_FAULTS)/moved.odb $(CHECKS_OPENROAD) signoff/checks/move_partition.tcl > $(CHECKS_FAULTS)/moved.log 2>&1 \
 	  || { tail -3 $(CHECKS_FAULTS)/moved.log; exit 1; }
 	@$(call expect_failure,$(CHECKS_FAULTS)/outlines.log,north channel is,\
@@ -101,7 +101,7 @@ fault-outlines:
 
 fault-frozen:
 	@mkdir -p $(CHECKS_FAULTS)
-	GROW_FROM=$$(ls -t build/region_extractor/close/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
+	GROW_FROM=$$(ls -t build/region_extractor/final/6_final.odb build/region_extractor/3_place.odb 2>/dev/null | head -1) \
 	GROW_TO=$(CHECKS_FAULTS)/grown.odb $(CHECKS_OPENROAD) signoff/checks/grow_die.tcl > $(CHECKS_FAULTS)/grown.log 2>&1 \
 	  || { tail -3 $(CHECKS_FAULTS)/grown.log; exit 1; }
 	@$(call expect_failure,$(CHECKS_FAULTS)/frozen.log,outline differs from the RTL freeze,\

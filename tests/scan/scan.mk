@@ -3,7 +3,7 @@
 SCAN_DIR = build/scan
 SCAN_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_NETLIST_TILE = $(or $(NETLIST_TILE),build/tile_labeler/close/6_final.v)
-SCAN_NETLIST_TOP = $(or $(NETLIST_TOP),build/region_extractor/close/6_final.v)
+SCAN_NETLIST_TOP = $(or $(NETLIST_TOP),build/region_extractor/final/6_final.v)
 
 # Clock of each chain, in chain order
 SCAN_TILE_CLOCKS = clk,clk
