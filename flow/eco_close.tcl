@@ -441,14 +441,14 @@ if {[info exists ::env(CLOSE_VIEWS)] && $::env(CLOSE_VIEWS) ne ""} {
       continue
     }
     set buffer [[lindex $loads 0] getInst]
-    set output [sta::find_pin [$buffer getName]/X]
-    if {[get_property $output slack_max] <= 1.0} {
+    set buffer_out [sta::find_pin [$buffer getName]/X]
+    if {[get_property $buffer_out slack_max] <= 1.0} {
       puts "close: input $port has hold under 0.16 ns and less than 1 ns of setup slack, left alone"
       continue
     }
     lassign [$buffer getLocation] x y
     incr port_gates
-    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $output] \
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $buffer_out] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_${pass_tag}_port_dly_$port_gates -net_name eco_${pass_tag}_port_dly_${port_gates}_net]
     set gate [sta::sta_to_db_inst $cell]
