@@ -9,8 +9,46 @@ faults that the first build's sign-off run showed (design review, "Review of
 the first routed top"). Its ECO stage was then run again on the same routed
 database with the fixes of the design review's "Review of the second routed
 top" (flow of 3cefe93), and a second ECO round was added on that pass's
-result (flow of 232a471, D5). Those two come first, then the second build,
-then the first build's record unchanged.
+result (flow of 232a471, D5). After the first whole sign-off of both levels
+the closure round (``flow/eco_close.tcl``) and the input-port step
+(``flow/eco_ports.tcl``) followed on that database (design review, "Review
+of the first sign-off of both levels"). The newest come first, then the
+second build, then the first build's record unchanged.
+
+Closure round on the partition's final views (flows of 5dee46e to be16ef3)
+==========================================================================
+
+``make top-final`` ran the top's closure round (``top-close``) on the
+extraction of the second ECO round's database (``5_eco``, 232a471) with the
+partition's final views from its own closure round
+(``runs/tile_labeler_close.rst``). The first pass wrote its database under
+a wrong name (a variable of rule 5 overwrote the output name; fixed in
+be16ef3, which changes nothing else) and the recipe's extraction stopped;
+the database was renamed to ``close/5_close1.odb`` and the rest of the
+recipe (extraction, second pass) was run by hand with its commands, and
+the stage's stamp written with its command. First pass, about 60 minutes
+with one antenna repair round; second pass, about 40 minutes with its
+extraction::
+
+   close: 5_close1 before, setup 0.092 ns slow (typical 1.642, fast 2.149), hold 0.024 ns fast (slow 0.038), 0 slew, 0 capacitance violations
+   close: electrical, 3 drivers upsized and 9 buffers beside drivers, 2 passes
+   close: input rec_ready has hold under 0.16 ns and less than 1 ns of setup slack, left alone
+   close: delay gate eco_5_close1_port_dly_126899 behind input16710, the input buffer of apb_pwdata[15]
+   close: delay gate eco_5_close1_port_dly_226900 behind input16708, the input buffer of apb_pwdata[13]
+   close: delay gate eco_5_close1_port_dly_326901 behind input16709, the input buffer of apb_pwdata[14]
+   close: 5_close1 after 0 delay gates, setup 0.092 ns slow (typical 1.642, fast 2.149), hold 0.024 ns fast (slow 0.038), 0 slew, 0 capacitance violations
+   close: 15 cells changed, 30 nets rerouted
+   close: 0 DRC violations, 0 antenna violations after the route and 1 repair rounds
+   close: 5_close2 before, setup 0.106 ns slow (typical 1.642, fast 2.149), hold 0.024 ns fast (slow 0.042), 0 slew, 0 capacitance violations
+   close: 5_close2 after 0 delay gates, setup 0.106 ns slow (typical 1.642, fast 2.149), hold 0.024 ns fast (slow 0.042), 0 slew, 0 capacitance violations
+   close: 1 cells changed, 2 nets rerouted
+
+The electrical rule buffered nets that were within 8% of a limit, among
+them a partition output, three reducer inputs, two SRAM outputs and two
+hold delay gates. The partition's new views left the top's worst setup
+where it was (+0.092 ns). Rule 5 left ``rec_ready`` alone, since its
+input buffer also feeds ``rec_valid`` with 0.71 ns of setup slack;
+``flow/eco_ports.tcl`` (65c5ee4) gates its endpoints one by one.
 
 Second ECO round (flow of 232a471)
 ==================================

@@ -141,7 +141,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 | `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at e7f73e7 in 21 min 47 s): model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
 | `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make tile-place`, `make top-place` | the flow of one level through placement |
-| `make tile-views`, `make top-final` | the partition to GDS and its views, the top to GDS |
+| `make tile-close`, `make top-final` | the partition to GDS and its final views (its closure round in `build/tile_labeler/close`), the top to GDS (closure round in `build/region_extractor/close`, input-port step and final stage in `build/region_extractor/final`) |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and the own checks (outside CI) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF (slow, typical, fast) and SDC of both levels in `build/handoff` |
 | `make bench-probes` | the reset-pulse probe below the specified pulse width |
