@@ -232,6 +232,17 @@ top, without the partitions.
      - 46,771 (placed, without fill)
      - not read
      - slack, clocks and electrical pass
+   * - 5dee46e, be16ef3
+     - tile_labeler
+     - closure round (two passes) on ce5f276's database, final views, whole sign-off (twice, same result)
+     - +0.045
+     - 0 (recovery +0.323)
+     - +0.056
+     - 0
+     - 0 (862 rules), LVS clean
+     - 14,954
+     - 338,866
+     - SIGNOFF PASS, 29 passing (``tile_labeler_close.rst``, ``tile_labeler_signoff.rst``)
 
 Records
 =======
@@ -248,5 +259,6 @@ Records
 * ``tile_labeler_final.rst``: the partition's timing ECO and final database.
 * ``tile_labeler_signoff.rst``: the partition's whole sign-off.
 * ``tile_labeler_eco.rst``: the two ECO rounds and the long-net buffers.
-* ``region_extractor_flow.rst``: both builds of the top, the first to its first whole sign-off, and the ECO passes on the second.
-* ``region_extractor_signoff.rst``: the whole sign-off of the second build.
+* ``tile_labeler_close.rst``: the closure round after the partition's first whole sign-off.
+* ``region_extractor_flow.rst``: both builds of the top, the first to its first whole sign-off, the ECO passes on the second, and the closure round and input-port step on the partition's final views.
+* ``region_extractor_signoff.rst``: the top's newest whole sign-off.

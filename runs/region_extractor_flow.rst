@@ -50,6 +50,27 @@ where it was (+0.092 ns). Rule 5 left ``rec_ready`` alone, since its
 input buffer also feeds ``rec_valid`` with 0.71 ns of setup slack;
 ``flow/eco_ports.tcl`` (65c5ee4) gates its endpoints one by one.
 
+Input-port step and final stage (flow of be16ef3)
+=================================================
+
+``make top-final`` then ran ``flow/eco_ports.tcl`` on the extraction of
+the closure round's result, the final stage and the GDS, all in
+``build/region_extractor/final`` (about 26 minutes)::
+
+   ports: before, hold 0.133 ns fast from input ports (0.024 ns on all paths), setup 0.106 ns slow
+   ports: delay gate u_rec_out/eco_ports_dly_126903 ahead of u_rec_out/out_beat[9]$_DFFE_PN0P_/D (hold 0.130 ns at the fast corner)
+   ports: after 14 delay gates, hold 0.161 ns fast from input ports (0.024 ns on all paths), setup 0.106 ns slow
+   ports: 14 cells added, 28 nets rerouted
+   ports: 0 DRC violations, 0 antenna violations after the route and 0 repair rounds
+   final: slow corner setup -0.755 ns (TNS -17.872), hold 0.042 ns
+   final: fast corner setup 2.083 ns (TNS 0.000), hold 0.024 ns
+   final: 46800 cells without fill, 0 antenna violations
+   gds_check: 83272 of 83272 components, 457359 of 457359 vias, 8 empty cells
+
+All 14 gated endpoints are ``u_rec_out/out_beat`` registers behind
+``rec_ready`` (hold 0.13 to 0.15 ns before). The final stage's slow-corner
+setup line is timed under the flow's 15% data derate, as before.
+
 Second ECO round (flow of 232a471)
 ==================================
 
