@@ -532,3 +532,8 @@ partition's final views.
        On the top of 232a471 this rule picks ``rec_ready`` and three
        ``apb_pwdata`` bits.
      - flat timing (``make flat-timing``)
+
+After the closure round and the input-port step, the whole sign-off runs of
+both levels end SIGNOFF PASS (partition recorded at 7059940, top at
+35e0503), and flat timing passes with +0.018 ns of hold at the fast corner
+on three ``out_beat`` endpoints that E5's threshold left out.

@@ -71,6 +71,33 @@ All 14 gated endpoints are ``u_rec_out/out_beat`` registers behind
 ``rec_ready`` (hold 0.13 to 0.15 ns before). The final stage's slow-corner
 setup line is timed under the flow's 15% data derate, as before.
 
+The whole sign-off run of this database (``-j 10 --record``, 68 minutes,
+``runs/region_extractor_signoff.rst``) ends SIGNOFF PASS with 30 checks
+passing: func setup +0.106 ns slow, hold +0.024 ns fast, shift setup
++8.938 ns, clock slew 90 ps at typical, DRC 0, LVS clean, ``levels`` on the
+partition's passing run. The project's own checks on it::
+
+   PASS flat timing: no negative slack in 4 mode and corner sessions
+   PASS ir share: every rail within 1.5% in the partition, 1.5% at the top and 3.0% in all
+   PASS outlines: both outlines as frozen, partition at 52% and rectangular, top near-square with four partitions around the spine
+   SCAN SHIFT PASS region_extractor: 11 chains, 4417 shifts, each pattern out after exactly its chain's length
+   XCHECK PASS region_extractor: 5 control outputs known from cycle 4 after reset, through 400 cycles after each of 3 resets
+
+Flat timing, by session (ns; ``top`` and ``tile`` are the hierarchical
+runs' worst figures)::
+
+   mode   corner           check  flat    top     tile
+   func   slow_1p08V_125C  setup  0.106   0.106   0.045
+   func   slow_1p08V_125C  hold   0.042   0.042   0.126
+   func   fast_1p32V_m40C  setup  2.307   2.151   2.219
+   func   fast_1p32V_m40C  hold   0.018   0.024   0.056
+   shift  slow_1p08V_125C  setup  8.938   8.938   12.045
+   shift  fast_1p32V_m40C  hold   0.018   0.024   0.056
+
+The flat run's worst hold (+0.018 ns) is ``rec_ready`` into
+``u_rec_out/out_beat[26]``, one of three endpoints that the hierarchical
+run read just above the input-port step's 0.16 ns threshold.
+
 Second ECO round (flow of 232a471)
 ==================================
 
