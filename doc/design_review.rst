@@ -529,8 +529,11 @@ partition's final views.
      - At the top only, one delay gate behind the input buffer of each input
        port with a hold endpoint under 0.16 ns (0.02 ns plus that offset) at
        the fast corner, where the buffer's output has 1 ns of setup slack.
-       On the top of 232a471 this rule picks ``rec_ready`` and three
-       ``apb_pwdata`` bits.
+       That rule gated three ``apb_pwdata`` bits and left ``rec_ready``,
+       whose buffer also feeds ``rec_valid`` with 0.71 ns of setup slack;
+       a step after the round (``flow/eco_ports.tcl``) then gates each
+       endpoint from an input port under 0.16 ns that has 1 ns of setup
+       slack: 14 ``out_beat`` registers behind ``rec_ready``.
      - flat timing (``make flat-timing``)
 
 After the closure round and the input-port step, the whole sign-off runs of

@@ -45,7 +45,7 @@ The top (`region_extractor`) was built twice on the partition's first
 routed views (run record `runs/region_extractor_flow.rst`; design review
 C1 to C5 and D1 to D5). On the second build's database after its two ECO
 rounds (232a471), its closure round read the partition's final views,
-buffered 12 nets near their limits and gated three APB inputs, and a last
+changed 13 drivers of nets near their limits, gated three APB inputs, and a last
 step (`flow/eco_ports.tcl`) put delay gates ahead of 14 `out_beat`
 registers behind the input `rec_ready`, which flat timing had found short
 of hold (design review E5). The top's whole sign-off run (`signoff run
@@ -97,7 +97,7 @@ empty. What remains are weaknesses and work not done:
   more than one 8-hour session on this machine. A clean clone of 09bcbd7
   rebuilt the partition to its views with a byte-identical DEF, but the
   top's clock-tree stage came out 7 ps different. The cause was traced
-  this session: the two placed tops have every cell at the same location,
+  later: the two placed tops have every cell at the same location,
   but five flops of one union-find queue
   (`u_union_find/g_tile[2].u_queue/store[...]`) came out mirrored
   differently by `optimize_mirroring` in the top's placement stage, and the
