@@ -86,7 +86,7 @@ three registers in the port band and three at the pixel channel, 600 um
 apart. The first round's clock-leaf move put it in the middle of its loads,
 over the SRAM column, and the wires to both groups reach 417 ps of slew at
 the typical corner against 150 ps. A split of that leaf, and recovery repair,
-are the next ECO work. The top of this session was placed, given its tree
+were left to the closure round (``tile_labeler_close.rst``). The top of that build was placed, given its tree
 and routed on the views of the 323c4df partition, and finished on those of
 ce5f276 (see the top's route record).
 
