@@ -137,7 +137,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at 0dd5127 in 19 min 24 s): model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
+| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at f49a182 in 21 min 42 s; later commits change documents only): model check, unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
 | `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make tile-place`, `make top-place` | the flow of one level through placement |
 | `make tile-close`, `make top-final` | the partition to GDS and its final views (its closure round in `build/tile_labeler/close`), the top to GDS (closure round in `build/region_extractor/close`, input-port step and final stage in `build/region_extractor/final`) |
