@@ -36,7 +36,8 @@
 #   5. at the top, puts one behind the input buffer of each input port with
 #      a hold endpoint under 0.16 ns, for the flat run's earlier port
 #      reference.
-# Only the new and changed cells move in legalization, and only their nets
+# Only the new and changed cells move in legalization (and, where one finds
+# no site within 20 um, the logic beside it), and only their nets
 # are routed again. The round runs twice (CLOSE_PASS 1 and 2), the second
 # time on the extraction of the first: the nets that the first pass changes
 # have no extracted wires while it judges them, and in its first run on the
@@ -523,14 +524,76 @@ proc remove_decap_near {cells radius} {
   return $removed
 }
 
-# Legalization: only the changed cells may move
+# Legalization: only the changed cells may move, and, where that is not
+# enough, the logic right beside them
 # Decap takes 40% of the free sites, and the logic beside the parent banks
 # is packed to the last site. On the top of a61beb8 the legalizer found no
 # site for 7 of 61 changed cells, and with decap cleared 10 um round them
 # it moved a resized address buffer of a parent bank 441 um (setup +0.061 ns
 # before the move, -2.029 ns after). So the decap within 20 um of every
-# changed cell gives way first, and within 40 um if a cell still finds no
-# site.
+# changed cell gives way first. In the tree trial of 67d6940 a driver that
+# this round had upsized to sg13g2_buf_16 (place15125) still went 162 um
+# from its net with the decap cleared 40 um round it, since every other cell
+# was locked; its net then failed sign-off's slew limit at a partition-edge
+# diode (2.666 ns against 2.507). So a cell that finds no site within 20 um,
+# or the whole set if the legalizer gives up, goes back to where it was, and
+# the logic within 15 um of it (then 30 um) is freed to make room: the
+# legalizer then shifts a few neighbours by some microns instead of moving
+# one cell across the die. Clock-tree buffers, macros, fixed and firm cells
+# stay where they are, and the nets of every cell that moved are routed again.
+proc movable_neighbour {inst} {
+  if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^sg13g2_(decap|fill|antenna)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc unlock_near {names radius} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $radius]
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set freed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" || ![movable_neighbour $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        $inst setPlacementStatus PLACED
+        lappend freed [$inst getName] [$inst getLocation]
+        break
+      }
+    }
+  }
+  return $freed
+}
+proc far_moves {origins limit} {
+  set block [ord::get_db_block]
+  set far {}
+  foreach {name origin} $origins {
+    lassign $origin x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) > [ord::microns_to_dbu $limit]} {
+      lappend far $name
+    }
+  }
+  return $far
+}
 if {[dict size $changed_cells] > 0} {
   set origins {}
   set locked {}
@@ -547,18 +610,46 @@ if {[dict size $changed_cells] > 0} {
   }
   set radius 20
   set removed [remove_decap_near $changed_cells $radius]
+  set freed {}
   if {[catch {detailed_placement} error]} {
+    puts "close: legalization failed ($error) with decap cleared 20 um round the changed cells"
+    set far [dict keys $origins]
+  } else {
+    set far [far_moves $origins 20]
+  }
+  foreach reach {15 30} {
+    if {[llength $far] == 0} {
+      break
+    }
     foreach {name origin} $origins {
       [$block findInst $name] setLocation {*}$origin
     }
+    foreach {name origin} $freed {
+      [$block findInst $name] setLocation {*}$origin
+    }
     set radius 40
-    incr removed [remove_decap_near $changed_cells $radius]
-    puts "close: legalization failed ($error) with decap cleared 20 um round the changed cells"
-    detailed_placement
+    set around {}
+    foreach name $far {
+      dict set around $name 1
+    }
+    incr removed [remove_decap_near $around $radius]
+    set freed [concat $freed [unlock_near $far $reach]]
+    puts [format "close: %d cells found no site within 20 um; %d cells within %d um of them freed" \
+      [llength $far] [expr {[llength $freed] / 2}] $reach]
+    if {[catch {detailed_placement} error]} {
+      puts "close: legalization failed ($error) with the logic within $reach um freed"
+      set far [dict keys $origins]
+    } else {
+      set far [far_moves $origins 20]
+    }
+  }
+  if {[llength $far] > 0} {
+    # The last resort, as in the route stage: a reach of 1000 um
+    detailed_placement -max_displacement {1000 1000}
   }
   foreach name $locked {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -572,8 +663,23 @@ if {[dict size $changed_cells] > 0} {
       puts [format "close: legalization moved %s %.1f um" $name [ord::dbu_to_microns $distance]]
     }
   }
+  set shifted 0
+  set neighbour_farthest 0
+  foreach {name origin} $freed {
+    set inst [$block findInst $name]
+    lassign $origin x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > 0} {
+      incr shifted
+      set neighbour_farthest [expr {max($neighbour_farthest, $distance)}]
+      dict set changed_cells $name 1
+    }
+  }
   puts [format "close: %d decap cells removed within %d um of the changed cells, which moved at most %.2f um" \
     $removed $radius [ord::dbu_to_microns $farthest]]
+  puts [format "close: %d neighbouring cells freed, %d of them shifted, at most %.2f um" \
+    [expr {[llength $freed] / 2}] $shifted [ord::dbu_to_microns $neighbour_farthest]]
   check_placement -verbose
 }
 
