@@ -634,13 +634,21 @@ if {[dict size $changed_cells] > 0} {
     }
     incr removed [remove_decap_near $around $radius]
     set freed [concat $freed [unlock_near $far $reach]]
+    # The freed cells get room of their own: in the first trial of this
+    # step, decap cleared round the far cells alone, one freed cell went
+    # 231 um.
+    set room {}
+    foreach {name origin} $freed {
+      dict set room $name 1
+    }
+    incr removed [remove_decap_near $room 20]
     puts [format "close: %d cells found no site within 20 um; %d cells within %d um of them freed" \
       [llength $far] [expr {[llength $freed] / 2}] $reach]
     if {[catch {detailed_placement} error]} {
       puts "close: legalization failed ($error) with the logic within $reach um freed"
       set far [dict keys $origins]
     } else {
-      set far [far_moves $origins 20]
+      set far [concat [far_moves $origins 20] [far_moves $freed 30]]
     }
   }
   if {[llength $far] > 0} {
@@ -670,6 +678,10 @@ if {[dict size $changed_cells] > 0} {
     lassign $origin x y
     lassign [$inst getLocation] new_x new_y
     set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > [ord::microns_to_dbu 20]} {
+      puts [format "close: legalization shifted neighbour %s (%s) %.1f um" $name \
+        [[$inst getMaster] getName] [ord::dbu_to_microns $distance]]
+    }
     if {$distance > 0} {
       incr shifted
       set neighbour_farthest [expr {max($neighbour_farthest, $distance)}]
