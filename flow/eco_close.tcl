@@ -37,7 +37,7 @@
 #      a hold endpoint under 0.16 ns, for the flat run's earlier port
 #      reference.
 # Only the new and changed cells move in legalization (and, where one finds
-# no site within 20 um, the logic beside it), and only their nets
+# no site within 40 um, the logic beside it), and only their nets
 # are routed again. The round runs twice (CLOSE_PASS 1 and 2), the second
 # time on the extraction of the first: the nets that the first pass changes
 # have no extracted wires while it judges them, and in its first run on the
@@ -535,12 +535,14 @@ proc remove_decap_near {cells radius} {
 # this round had upsized to sg13g2_buf_16 (place15125) still went 162 um
 # from its net with the decap cleared 40 um round it, since every other cell
 # was locked; its net then failed sign-off's slew limit at a partition-edge
-# diode (2.666 ns against 2.507). So a cell that finds no site within 20 um,
+# diode (2.666 ns against 2.507). So a cell that finds no site within 40 um,
 # or the whole set if the legalizer gives up, goes back to where it was, and
 # the logic within 15 um of it (then 30 um) is freed to make room: the
 # legalizer then shifts a few neighbours by some microns instead of moving
 # one cell across the die. Clock-tree buffers, macros, fixed and firm cells
 # stay where they are, and the nets of every cell that moved are routed again.
+# Moves of up to 40 um stand: the partition's round moves a few cells 20 to
+# 25 um, and its result stays as it was.
 proc movable_neighbour {inst} {
   if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
     return 0
@@ -615,7 +617,7 @@ if {[dict size $changed_cells] > 0} {
     puts "close: legalization failed ($error) with decap cleared 20 um round the changed cells"
     set far [dict keys $origins]
   } else {
-    set far [far_moves $origins 20]
+    set far [far_moves $origins 40]
   }
   foreach reach {15 30} {
     if {[llength $far] == 0} {
@@ -642,13 +644,13 @@ if {[dict size $changed_cells] > 0} {
       dict set room $name 1
     }
     incr removed [remove_decap_near $room 20]
-    puts [format "close: %d cells found no site within 20 um; %d cells within %d um of them freed" \
+    puts [format "close: %d cells found no site within 40 um; %d cells within %d um of them freed" \
       [llength $far] [expr {[llength $freed] / 2}] $reach]
     if {[catch {detailed_placement} error]} {
       puts "close: legalization failed ($error) with the logic within $reach um freed"
       set far [dict keys $origins]
     } else {
-      set far [concat [far_moves $origins 20] [far_moves $freed 30]]
+      set far [concat [far_moves $origins 40] [far_moves $freed 40]]
     }
   }
   if {[llength $far] > 0} {
