@@ -5,6 +5,16 @@ read_db build/$level/3_place.odb
 keep_plan_flops
 read_sdc constraints/$level.flow.sdc
 source $kit/setRC.tcl
+# Clock wires as the route stage lays them, on Metal4 and Metal5
+# The kit's clock wire (2.49 ohm/um, about Metal2's) made the long branches
+# of this tree look up to 1 ns slower than they route. On the fa69757
+# placement a branch of 800 um to a crossbar gate read 0.98 ns here, the
+# registers' arrivals at sign-off differed from this stage's by -0.62 to
+# +0.47 ns (skew 0.8 ns here, 1.2 ns at sign-off), and the route stage
+# stopped at -0.717 ns on a capture 1 ns earlier than the tree had planned.
+# With the clock nets held to Metal4 and Metal5 in the route stage and this
+# estimate, the same placement's global route read +0.013 ns.
+set_wire_rc -clock -layers {Metal4 Metal5}
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set reports build/$level/reports

@@ -4,6 +4,8 @@ source flow/libs.tcl
 read_db build/$level/4_cts.odb
 keep_plan_flops
 source $kit/setRC.tcl
+# Clock wires on Metal4 and Metal5, as in the tree stage (flow/top_cts.tcl)
+set_wire_rc -clock -layers {Metal4 Metal5}
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set reports build/$level/reports
@@ -194,7 +196,9 @@ estimate_parasitics -placement
 # After the clock tree, hold repair and the partition-edge diodes, 0.5 on
 # Metal3 and 0.15 above left 26 overflowing gcells after 30 iterations,
 # mostly on Metal5 around the reducer, with 43% of Metal5 used.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# Clock nets run on Metal4 and Metal5, whose resistance the tree stage's
+# estimate assumes.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
@@ -276,6 +280,22 @@ foreach corner $corners {
   puts [format "route: global route, %s corner setup %.3f ns (TNS %.3f), hold %.3f ns" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min]]
+}
+# Clock arrival at the registers on the global routes, against the tree
+# stage's figures on placement parasitics
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach corner $corners {
+  foreach clock {clk pclk} {
+    set arrivals {}
+    dict for {pin times} [dict get $latencies $clock] {
+      lappend arrivals [dict get $times $corner]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "route: global route, %s corner %s latency %.3f ns (%.3f to %.3f), skew %.3f ns, %d registers" \
+      $corner $clock [expr {1e9 * [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [expr {1e9 * [lindex $arrivals 0]}] [expr {1e9 * [lindex $arrivals end]}] \
+      [expr {1e9 * ([lindex $arrivals end] - [lindex $arrivals 0])}] [llength $arrivals]]
+  }
 }
 write_db build/$level/5_global.odb
 
