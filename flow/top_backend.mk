@@ -44,18 +44,43 @@ top-close: top-route tile-close
 	  grep -h '^close:' $(TOP_CLOSE)/5_close1.log | grep -v '^close: sizing u_\|^close: electrical, ' && \
 	  flow/stamp.sh write $(TOP_CLOSE)/close.stamp $(TOP_CLOSE_INPUTS); fi
 
+# Second pass of the closure round, on the extraction of the first, in
+# $(TOP_CLOSE2). The first pass judges its changes before they are placed
+# and routed: on the top of 2e4ef69 it put in 1,066 changed cells (mostly
+# hold delay gates) and freed 3,355 neighbours, and sign-off's slack and
+# electrical checks then failed on what legalization and routing moved
+# (setup -0.046 ns on 2 endpoints, hold -0.074 ns on 55, 8 pins over a
+# slew or capacitance limit). The second pass repairs those on the routed
+# result, as the partition's second pass does. In a work-tree trial on that
+# top the second pass left hold at -0.011 ns on 8 endpoints and 3 crossbar
+# pins over the slew limit, and setup passed (runs/region_extractor_close.rst).
+# It has its own stamp, so the first pass is kept when only this stage
+# changes.
+TOP_CLOSE2 := $(TOP)/close2
+TOP_CLOSE2_INPUTS = $(TOP_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
+                    flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
+.PHONY: top-close2
+top-close2: top-close
+	@if flow/stamp.sh check $(TOP_CLOSE2)/close.stamp $(TOP_CLOSE2_INPUTS); then echo "top-close2: unchanged"; else \
+	  rm -rf $(TOP_CLOSE2) && mkdir -p $(TOP_CLOSE2) && \
+	  EXTRACT_STAGE=close/5_eco $(call session,$(TOP_CLOSE2)/5_extract.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) CLOSE_INPUT=$(TOP_CLOSE) CLOSE_STAGE=5_eco CLOSE_DIR=$(TOP_CLOSE2) CLOSE_OUTPUT=5_eco CLOSE_PASS=2 \
+	    CORNERS='slow typical fast' $(call session,$(TOP_CLOSE2)/5_close2.log,flow/eco_close.tcl) && \
+	  grep -h '^close:' $(TOP_CLOSE2)/5_close2.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
+	  flow/stamp.sh write $(TOP_CLOSE2)/close.stamp $(TOP_CLOSE2_INPUTS); fi
+
 # Final database, DEF and netlist, and the GDS streamed from the DEF with
 # the kit's cell and SRAM layouts and the partition's own GDS, all in
 # $(TOP_FINAL). The .lyt names its LEFs relative to the DEF's folder, so it
 # is written there.
 TOP_FINAL := $(TOP)/final
-TOP_FINAL_INPUTS = $(TOP_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
+TOP_FINAL_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
                    $(TOP_SDC) $(TILE_CLOSE_VIEWS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) \
                    $(TILE_CLOSE)/6_final.gds
-top-final: top-close
+top-final: top-close2
 	@if flow/stamp.sh check $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
 	  rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
-	  cp $(TOP_CLOSE)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
+	  cp $(TOP_CLOSE2)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
 	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_FINAL) $(call session,$(TOP_FINAL)/6_final.log,flow/top_finish.tcl) && \
 	  grep 'final:' $(TOP_FINAL)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
