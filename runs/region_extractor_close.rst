@@ -187,3 +187,95 @@ which the partition's own GDS shows at the same ratio; the marker stands
 once, in the partition cell. No net across a partition edge breaks the
 strict rule, so the 1,311 partition-edge diodes cover them. The check
 still fails on that one net.
+
+Legalization with freed neighbours (550ee27, 5f467a7, 882b949)
+==============================================================
+
+In the tree trial of 67d6940 the round upsized the driver of an east
+partition's input net (``place15125``, sg13g2_buf_8 to buf_16) and put a
+buffer beside it; with every other cell locked and decap cleared 40 um
+round it, legalization moved the driver 162 um, and sign-off then found
+the net's slew at the partition-edge diode at 2.666 ns against 2.507 ns.
+The round now puts a cell that moved more than 40 um (or the whole set,
+when the legalizer gives up) back where it was, frees the logic within
+15 um of it, then 30 um, with decap cleared 40 um round the far cell and
+20 um round each freed cell, and legalizes again. Clock-tree buffers,
+macros and fixed or firm cells stay locked; the nets of every cell that
+moved are routed again, and each neighbour moved over 20 um is logged.
+The first version (550ee27, limit 20 um, no decap cleared round the freed
+cells) ran in the work tree on the routed top of that trial::
+
+   close: legalization failed (DPL-0036) with decap cleared 20 um round the changed cells
+   close: 31 cells found no site within 20 um; 902 cells within 15 um of them freed
+   close: 5 cells found no site within 20 um; 1082 cells within 30 um of them freed
+   close: legalization moved u_union_find/gain21728 37.1 um
+   close: 1147 decap cells removed within 40 um of the changed cells, which moved at most 37.14 um
+   close: 1082 neighbouring cells freed, 130 of them shifted, at most 231.00 um
+
+The changed cells moved at most 37 um, against 162 um, but one freed cell
+went 231 um; 5f467a7 clears decap round the freed cells too and counts a
+freed cell that moves far like a changed one. That run was stopped
+before its detailed route. 882b949 raised the limit from 20 to 40 um: the
+partition's round moves six cells 20 to 25 um (clean run of fa69757), and
+with 40 um its result stays as it was (the clean run of 2e4ef69 gives the
+same final DEF, cece2470).
+
+The top of 2e4ef69, one pass and two (work tree)
+================================================
+
+The tree and route stages of 2e4ef69 (clock nets on Metal4 and Metal5,
+``region_extractor_cts.rst``) ran in a work tree on the placement and
+partition views of the fa69757 clean run; the clean run of 2e4ef69 built
+the same placement and tree, byte for byte (``signoff_clean.rst``). On the
+route's extraction the closure round of 882b949 began far from closure::
+
+   close: 5_close1 before, setup -1.628 ns slow (typical 1.464, fast 2.044), hold -0.183 ns fast (slow -0.075), 25 slew, 12 capacitance violations
+   close: 5_close1 after the clock leaves and the electrical margin, setup -0.639 ns slow (typical 1.464, fast 2.044), hold -0.344 ns fast (slow -0.466), 0 slew, 0 capacitance violations
+   close: 5_close1 after 31 resized cells, setup 0.056 ns slow (typical 1.464, fast 2.044), hold -0.344 ns fast (slow -0.466), 0 slew, 0 capacitance violations
+   close: 3104 decap cells removed within 40 um of the changed cells, which moved at most 46.01 um
+   close: 3355 neighbouring cells freed, 827 of them shifted, at most 118.26 um
+   close: 1066 cells changed, 1935 nets rerouted
+
+The worst path on the route's extraction started at a crossbar request
+register whose output drove 333 fF at 2.1 ns of slew, and ended at the
+address of a parent bank clocked 1.8 ns earlier than the register. The
+round put in over a hundred hold delay gates, most of them in the reducer,
+whose logic is packed; legalizing them freed 3,355 neighbours, and some of
+those went over 100 um, past the 40 um that should have started another
+round (the rounds stop after 30 um). ``signoff run ... --only
+slack,electrical,antenna,corners,clocks`` on the result::
+
+   FAIL  electrical   15 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 7 pins over; worst u_union_find/u_xbar/_0935_/A 3.728 ns (at most 2.507)
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_seam/entry[5]$_DFFE_PN0P_/Q 300.6 fF (at most 300)
+   FAIL  slack        39 of 42 items passed
+     fail setup/func/slow_1p08V_125C: -0.046396 ns, ... 2 of 19430 endpoints miss
+     fail hold/func/fast_1p32V_m40C: -0.074226 ns (at least 0), u_tile_se/edge_last to u_seam/in_last[3]$_DFFE_PN0P_/D; 55 of 19123 endpoints miss
+   PASS  antenna, corners, clocks
+
+A second pass on the extraction of the first (a875f0e, ``top-close2``),
+in the same work tree::
+
+   close: 5_close2 before, setup -0.046 ns slow (typical 1.474, fast 2.067), hold -0.074 ns fast (slow 0.048), 7 slew, 0 capacitance violations
+   close: 5_close2 after the clock leaves and the electrical margin, setup -0.046 ns slow, hold -0.335 ns fast (slow -0.408), 0 slew, 0 capacitance violations
+   close: 5_close2 after 7 resized cells, setup 0.064 ns slow
+   close: 38 cells found no site within 40 um; 651 cells within 15 um of them freed
+   close: 83 cells found no site within 40 um; 1164 cells within 30 um of them freed
+
+   FAIL  electrical   17 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 3 pins over; worst u_union_find/u_xbar/_1417_/A 3.994 ns (at most 2.507)
+   FAIL  slack        40 of 42 items passed
+     fail hold/func/fast_1p32V_m40C: -0.010554 ns (at least 0), u_tile_se/fl_label[5] to u_reducer/in_label[29]$_DFFE_PN0P_/D; 8 of 19123 endpoints miss
+   PASS  antenna, corners, clocks
+
+Setup passes after the second pass, and what is left is smaller, but each
+pass makes new faults of its own: repairing the slew on a long net speeds
+up the paths through it (hold went from -0.074 to -0.335 ns when the seven
+slew pins were repaired), the hold gates that follow need sites in the
+packed reducer, and the legalization that makes room moves other drivers
+away from their nets. Most of the hold misses run from partition outputs
+to the top's registers, whose clock arrives later once routed than the
+tree stage planned (``region_extractor_cts.rst``). Neither the pass count
+nor the legalization converges on this top as it stands; the closure has
+to start nearer, from a tree whose routed arrivals are what the tree
+stage balanced.

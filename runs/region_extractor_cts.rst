@@ -227,3 +227,102 @@ corner. The capacitance fault is the pclk root net that bed8e51 buffers.
 The slew fault is on a net into an east partition's input (the diode
 beside its pin), which the closure round's electrical step did not flag on
 its own extraction with 8% margin; it was not followed further.
+
+Where the top's skew came from: the clock wire estimate (2e4ef69)
+==================================================================
+
+The slew fault above came from the closure round, not the tree: the round
+had upsized the net's driver (``place15125``, sg13g2_buf_8 to buf_16) and
+legalization, with every other cell locked, moved it 162 um from its net
+(see ``region_extractor_close.rst``).
+
+The skew was traced register by register on the bed8e51 tree (placement
+of the fa69757 clean run, work tree), with an ad hoc script that walks
+each register's clock pin back to the port and reads the arrival at every
+stage (signoff's ``clock_arrival`` procedures, slow corner). The tree
+builder hangs the clock gates on the root tree and pads each gate's branch
+with chains of sg13g2_buf_16 (``delaybuf_*``, about 0.1 ns each) to match
+the free registers' tree, which itself starts behind 14 such buffers.
+Those pads are judged on the tree stage's parasitics. A sample of the
+stages::
+
+   u_union_find/u_xbar/req_b[1]  3.917 ns:  ... wire24026 (1715,1217) 2.351 ns -> clkbuf_leaf_27_clk (910,1504) 3.334 ns -> gate _1473_ ...
+   u_union_find/u_engine1/walk_last[1]  4.344 ns:  ... delaybuf_66..70 -> clkbuf_leaf_80_clk 3.659 ns -> delaybuf_58, 59 -> gate _6184_ 4.086 ns ...
+
+One branch of about 800 um to a crossbar gate took 0.98 ns on the tree
+stage's estimate. The kit's clock wire (``set_wire_rc -clock``, 2.49 ohm
+and 0.145 fF per um) is about Metal2's resistance, while global routing
+lays long clock nets on the upper layers (Metal4: 0.63 ohm/um). The same
+comparison on the 67d6940 trial's final database, sign-off's extraction
+at the slow corner against the tree stage's estimate, register by register
+(8,808 registers)::
+
+   tree stage:  3.538 to 4.344 ns, mean 3.915 ns, skew 0.806 ns
+   final:       3.351 to 4.573 ns, mean 3.844 ns, skew 1.222 ns
+   final minus tree stage, per register: -0.618 to +0.468 ns, mean -0.071 ns, standard deviation 0.149 ns
+
+So the pads were set against delays that routing does not keep, and the
+skew grew by half from the tree to sign-off. On the bed8e51 tree the route
+stage stopped at its gate (work tree, flow's constraints)::
+
+   route: global route, slow corner setup -0.717 ns (TNS -8.106), hold 0.088 ns
+
+The worst path there ends at ``u_xbar/req_b[0]``, captured at 2.919 ns
+against about 3.9 ns at the tree stage: the 800 um branch is fast once
+routed.
+
+2e4ef69 holds the clock nets to Metal4 and Metal5 in the route stage
+(``set_routing_layers -clock Metal4-Metal5``) and gives both the tree and
+the route stages the wire of those layers (``set_wire_rc -clock -layers
+{Metal4 Metal5}``). On the same placement and partition views (work
+tree)::
+
+   cts: before balancing, slow corner, clk at the top's registers 2.538 ns, inside the partitions 3.486 ns
+   cts: after repair, slow corner, clk at the top's registers 3.560 ns, inside the partitions 3.470 ns
+   cts: slow corner setup 0.023 ns, hold 0.165 ns
+   cts: slow corner clk latency 3.560 ns (3.315 to 3.848), skew 0.533 ns, 8808 registers
+   cts: fast corner clk latency 1.602 ns (1.468 to 1.821), skew 0.353 ns, 8808 registers
+   route: global route, slow corner setup 0.013 ns (TNS 0.000), hold 0.088 ns
+   route: global route, fast corner setup 1.956 ns (TNS 0.000), hold -0.037 ns
+   route: global route, slow corner clk latency 3.677 ns (3.384 to 4.107), skew 0.723 ns, 8808 registers
+   route: global route, fast corner clk latency 1.680 ns (1.506 to 1.950), skew 0.443 ns, 8808 registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree and route stage
+     - skew at the tree stage, slow / fast (ns)
+     - skew at global route, slow / fast (ns)
+     - setup at global route, flow's constraints (ns)
+   * - bed8e51 (kit's clock wire, clock on Metal2 to TopMetal1)
+     - 0.805 / 0.774
+     - not measured
+     - -0.717 (TNS -8.106)
+   * - 2e4ef69 (clock on Metal4 and Metal5, estimated so)
+     - 0.533 / 0.353
+     - 0.723 / 0.443
+     - +0.013 (TNS 0)
+
+Setup at global route is met, and the route stage went on to detailed
+routing. But the routed clock does not follow either estimate. The same
+register-by-register comparison on the routed database (the route stage's
+own extraction, slow corner, no derate) against the tree stage's estimate
+with the Metal4 and Metal5 wire::
+
+   tree stage:  3.315 to 3.848 ns, mean 3.560 ns, skew 0.533 ns
+   routed:      3.675 to 4.888 ns, mean 4.077 ns, skew 1.213 ns
+   routed minus tree stage, per register: +0.204 to +1.179 ns, mean +0.517 ns, standard deviation 0.182 ns, correlation 0.19
+
+The routed tree is half a nanosecond slower than planned and its skew is
+1.21 ns, as it was with the kit's clock wire (1.22 ns at sign-off on the
+67d6940 trial). One net on the crossbar branch, ``delaynet_10_clk`` (one
+sg13g2_buf_16 to six others, about 2 mm of Metal4 and Metal5), carries
+330 fF and 1.48 kohm of segment resistance in the extraction, and takes
+0.5 ns from driver to the farthest load. So 2e4ef69 moved the global
+route's estimate, not the routed tree: the gate at global route passed on
+a clock that routing does not deliver, and the closure round then started
+at -1.6 ns (``region_extractor_close.rst``). Why the placement and global
+route estimates miss the routed clock nets by this much was not found; the
+next step is to compare one long clock net's Steiner estimate, global
+route and extraction segment by segment, and to balance the gated
+branches on the route's extraction rather than on estimates.
