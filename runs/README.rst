@@ -399,6 +399,51 @@ top, without the partitions.
      - not read
      - balance within 0.03 ns after repair, skew 0.805 ns slow, 0.774 ns fast (``region_extractor_cts.rst``)
 
+   * - bed8e51 (work tree, placement of the fa69757 clean run)
+     - region_extractor
+     - tree, route stage (stopped at its gate)
+     - -0.717 (global route, flow's constraints)
+     - -8.106
+     - +0.048 (global route)
+     - 0
+     - not reached
+     - not read
+     - not read
+     - crossbar request register captured 1 ns earlier than the tree stage planned (``region_extractor_cts.rst``)
+   * - 2e4ef69 (clean run)
+     - tile_labeler
+     - whole sign-off
+     - +0.260 (recovery; setup +0.458)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 14,831 (and 14,312 decap)
+     - not read
+     - SIGNOFF PASS, final DEF cece2470 as in efdf2e7 and fa69757 (``signoff_clean.rst``)
+   * - 2e4ef69 (clean run)
+     - region_extractor
+     - whole sign-off, one closure pass
+     - -0.046
+     - -0.048
+     - -0.074
+     - 0
+     - 0
+     - 46,257 (and 16,168 decap)
+     - not read
+     - SIGNOFF FAIL on slack and electrical (8 pins); global route +0.013 ns; routed clock 0.52 ns later than planned (``signoff_clean.rst``, ``region_extractor_cts.rst``)
+   * - a875f0e (work tree, the 2e4ef69 top)
+     - region_extractor
+     - second closure pass; sign-off's slack, electrical, antenna, corners, clocks
+     - passes
+     - 0
+     - -0.011
+     - 0
+     - 0 after the pass's route
+     - 46,376 (and 15,509 decap)
+     - not read
+     - hold misses 55 to 8, pins over a limit 8 to 3 (``region_extractor_close.rst``)
+
 Records
 =======
 
@@ -423,5 +468,12 @@ Records
 * ``signoff_clean.rst``: ``make signoff`` from a clean clone, stage wall
   times and verdicts.
 * ``region_extractor_close.rst``: the top's closure round on the new flow,
-  legalization of the changed cells among decap, and what the trial's
-  sign-off found.
+  legalization of the changed cells among decap and freed neighbours, and
+  the 2e4ef69 top through one and two passes.
+
+Pictures
+========
+
+``region_extractor_cells.png`` and ``tile_labeler_cells.png`` are the
+final databases of the clean run of 2e4ef69 (``make pictures``). The other
+pictures come from the earlier runs named in the records that show them.

@@ -297,3 +297,74 @@ launched 0.85 ns after its capture clock and carrying two hold gates of
 fallback of the route stage's legalization placed the hold buffer of
 ``apb_paddr[3]`` that had stopped the efdf2e7 run. Neither the cause of
 the tree's spread nor a fix was tried in this round.
+
+Clean run of 2e4ef69
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of 2e4ef69 with
+an empty ``build/`` (same machine, 8 threads a session). Two earlier clean
+clones of this session, of 550ee27 and 882b949, were stopped during the
+partition's first stages when their closure-round changes were revised,
+and a third start would have stopped at the top's route gate (the
+work-tree trial of its tree, with the scripts of 882b949, read -0.717 ns
+there); 2e4ef69 carries the fix for that gate. No step was run by hand.
+Stage wall times (``build/stage_times.txt``)::
+
+   02:45:16 make signoff started at 2e4ef69
+   partition: 3_global 41 s, 3_place 23 s, 4_cts 30 s, 5_route 902 s,
+              close/5_close1 434 s, close/5_close2 244 s, 6_final 16 s, views 6 + 4 + 5 s
+   03:14:23 partition views written (29 minutes from the start)
+   03:26:16 partition sign-off ended (beside the top's flow)
+   top:       3_global 128 s, 3_place 79 s, 4_cts 262 s, 5_route 3,171 s,
+              5_extract 21 s, close/5_close1 2,825 s, final/6_final 82 s
+   05:04:14 top GDS written
+   05:42:19 top sign-off ended (38 minutes; drc 2,269 s of it)
+   05:51:28 top own checks ended (antenna-strict apart, below)
+
+Verdicts::
+
+   SIGNOFF PASS tile_labeler: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL region_extractor (not signed off): 27 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, faults, record
+   FAIL  electrical   15 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 7 pins over; worst u_union_find/u_xbar/_0935_/A 3.728 ns (at most 2.507), u_union_find/g_tile[0].u_queue/_203_/Y 3.719 ns (at most 2.507)
+     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_seam/entry[5]$_DFFE_PN0P_/Q 300.6 fF (at most 300)
+   FAIL  slack        39 of 42 items passed
+     fail setup/func/slow_1p08V_125C: -0.046396 ns (at least 0), u_union_find/g_tile[3].u_queue/read_pointer[2]$_DFFE_PN0P_/Q to u_union_find/g_tile[0].u_queue/count[3]$_DFFE_PN0P_/D; 2 of 19430 endpoints miss
+     fail hold/func/fast_1p32V_m40C: -0.074226 ns (at least 0), u_tile_se/edge_last to u_seam/in_last[3]$_DFFE_PN0P_/D; 55 of 19123 endpoints miss, by 0.9815 ns in all
+   OWN PASS: scan-tile, xcheck-tile, outlines, ir-share, cell-breakdown, clock-tree, xcheck-top, scan-top
+   OWN FAIL: flat-timing (setup -0.046 ns slow, hold -0.089 ns fast, flat)
+
+Every other check of the top passes, among them drc, lvs, routing,
+antenna, ir (0.106% VDD, 0.125% VSS), power (108.5 mW), clocks (clock
+slew 101 ps at typical), levels and goals. The partition's final DEF has
+checksum cece2470 again, as in the clean runs of efdf2e7 and fa69757, and
+its figures are those of those runs; ``runs/signoff.csv`` did not change
+for it. The top's rows in the clone's ``runs/signoff.csv`` come from a
+failed run and were not taken into the repository.
+
+Determinism. The top's ``3_place.odb`` and ``4_cts.odb`` of this run are
+byte for byte the same as those of the work-tree trial of 2e4ef69's tree
+and route scripts on the placement of the fa69757 clean run (md5 adeb5c3b
+and 50d2aafa), so the top's placement repeats across three builds of two
+commits with the same placement inputs, and its tree across two builds in
+separate folders. The route stage's report, the closure round's lines and
+sign-off's faults of this run are the same, line for line, as those of
+that trial (``region_extractor_close.rst``).
+
+Where the top's route and closure went:
+
+- global route, flow's constraints: setup +0.013 ns slow, hold -0.037 ns
+  fast; the gate passed. Clock skew on the global routes 0.723 ns slow.
+- detailed route: 0 violations after 7 passes, then three antenna rounds;
+  3,171 s for the whole route stage. Decap 19,272 cells (811 pF) before the
+  detailed route.
+- closure round, on the route's extraction: setup -1.628 ns, hold
+  -0.183 ns, 25 slew and 12 capacitance pins; after its electrical step,
+  31 resized cells and 185 delay gates, setup +0.056 ns and hold -0.109 ns
+  on its own estimate, with 1,066 changed cells to legalize among packed
+  logic (3,355 neighbours freed, 827 shifted, up to 118 um).
+
+The run's wall time to both verdicts was 2 h 57 min, and 3 h 6 min to the
+last own check but antenna-strict, within the 5.5 hours of the closure
+issue; it ends without a top sign-off. The second closure pass that
+a875f0e adds was not part of this run.

@@ -16,138 +16,135 @@ four more. The pixel buffer of every tile is rebanked on two 512x64 macros, sinc
 the memory release withdrew the 1024x64 shape of the original plan
 (doc/memory_rebank.rst).
 
-![Top of the clean run of a3db455 after its tree stage: the four partitions, the parent banks in the middle of the spine, the record halves at its east end and the top's placed cells; wires, fill and decap left out (flow/picture.tcl)](runs/region_extractor_cells.png)
+![Final top of the clean run of 2e4ef69 (which fails sign-off's slack and electrical checks, see Status): the four partitions, the parent banks in the middle of the spine, the record halves at its east end and the top's placed cells; wires, fill and decap left out (`make pictures`, flow/picture.tcl)](runs/region_extractor_cells.png)
 
 ## Status
 
 The RTL is frozen at b696bd9 with the outlines of both levels
 (doc/specification.rst, RTL freeze). The flow is built so that one
 `make signoff` from an empty `build/` runs every stage with no step by hand
-(runs/signoff_clean.rst): the partition closes on its route with two
-passes of `flow/eco_close.tcl`, the top with one, the tree stages move and
-split clock leaves that stand away from their loads, the route stages
-repair with wire margin and put decap in before detailed routing, the
-partition's LEF carries antenna figures from its own layout, and the
-crossbar's request registers are placed on their drivers (design review,
-Review of the union-find floorplan change).
+(runs/signoff_clean.rst).
 
-**Partition: signed off.** `make signoff` on a fresh clone of efdf2e7
-built the partition to its views in 28 minutes, and its whole sign-off run
-(`signoff run signoff/tile_labeler.toml -j 6 --record`) ends
-**SIGNOFF PASS** with 28 checks passing (`lock` is not applicable in the
-clone and passes in the work tree). Its own checks, `make scan-tile` and
-`make xcheck-tile`, pass on the final netlist. A second clean clone, of
-fa69757, built the same final DEF (checksum cece2470) and passed again;
-`runs/signoff.csv` holds its partition rows (`--record`), and
-runs/signoff_clean.rst the stage times and figures.
+**Clean run of 2e4ef69** (`make signoff SIGNOFF_RECORD=--record` on a
+fresh clone with an empty `build/`, 15 cores, openroad sessions at 8
+threads; started 02:45 UTC, top verdict 3 h later, own checks 3 h 25 min
+after the start):
 
-**Top: not signed off on the new flow.** Its detailed route now ends with
-0 violations after eight passes (17 minutes, runs/region_extractor_route.rst),
-since 202 partition-edge diodes are no longer legalized past the record
-halves. Its closure round and final stage ran in work-tree trials on the
-partition build of cecbbd6 (runs/region_extractor_close.rst). The trial
-of efdf2e7 failed sign-off's `electrical` and `slack` on faults of the
-closure round's own cells. The trial of 1865534 passed `slack` (setup
-+0.006 ns slow, hold +0.023 ns fast, 42 of 42 items), `antenna` and
-`corners`, and failed `electrical` on one clock net, the first pclk delay
-cell driving the pclk tree's root (337 fF of 300 fF allowed), which the
-tree stage now buffers; DRC, LVS and the rest were not run on it. A second
-trial, on the placement of the fa69757 clean run with the tree's finer
-balance (67d6940), passed `slack` too (setup +0.123 ns slow, hold
-+0.024 ns fast) and failed `electrical` on the same clock net and on the
-slew into one east-partition input (2.666 ns of 2.507 ns,
-runs/region_extractor_cts.rst). The clean run of efdf2e7 stopped in the top's route stage
-on a hold buffer that found no site. In the clean run of fa69757 that
-buffer was placed, but the top's tree, built on the new partition views,
-came out 0.34 ns later than the partitions with 0.8 ns of skew, and the
-route stage stopped at its timing gate (-0.670 ns at global route on the
-flow's constraints, runs/signoff_clean.rst). The top's
-last whole sign-off, SIGNOFF PASS on the flow of be16ef3 (recorded at
-35e0503, runs/region_extractor_signoff.rst), was built stage by stage over
-several sessions with two steps by hand, so it does not count as the clean
-run the specification asks for, and its figures below are marked as such.
+- **Partition: SIGNOFF PASS**, 28 checks passing (`lock` is not
+  applicable in a clone). Final DEF checksum cece2470, the same as in the
+  clean runs of efdf2e7 and fa69757. Views written 29 minutes after the
+  start. Own checks `scan-tile` and `xcheck-tile` pass.
+- **Top: SIGNOFF FAIL**, 27 checks passing (DRC, LVS, routing, IR,
+  power, clocks, antenna, levels and the rest) and two failing:
+  - `slack`: setup -0.046 ns at the slow corner on 2 of 19,430
+    endpoints (union-find queue pointer to a queue count), hold -0.074 ns
+    at the fast corner on 55 of 19,123 endpoints (partition outputs into
+    the seam unit and the reducer, in both modes);
+  - `electrical`: 7 pins over the slew limit (worst 3.728 ns against
+    2.507 ns, a crossbar input) and one over the capacitance limit
+    (300.6 fF against 300 fF).
+- Top own checks: `outlines`, `ir-share`, `clock-tree`, `cell-breakdown`,
+  `scan-top` and `xcheck-top` pass; `flat-timing` fails with the top's
+  slack misses (flat hold -0.089 ns at the fast corner); `antenna-strict`
+  is given below.
+
+The top's placement and tree in the clean run are the same, byte for
+byte, as those of a work-tree trial of the same scripts on the fa69757
+placement, and its sign-off faults are the same as that trial's. So the
+failures are those of the flow, not of the run. The cause, as far as it
+was traced (runs/region_extractor_cts.rst): the top's clock tree, as
+routed, arrives half a nanosecond later than the tree stage planned, and
+its spread is not what the stage balanced. The route stage's gate passes
+on estimates (setup +0.013 ns at global route), and the closure round
+then starts at -1.6 ns setup and -0.18 ns hold on the route's extraction.
+Its repairs (over a thousand changed cells, most of them hold gates in the
+packed reducer) move other cells when legalized and leave new faults. A
+second closure pass (a875f0e, `top-close2`, after the clean run) was tried
+in a work tree: setup then passed, and hold (8 endpoints, -0.011 ns) and
+slew (3 crossbar pins) still failed (runs/region_extractor_close.rst).
+
 The design is signed off only when a clean run ends SIGNOFF PASS at both
-levels with every own check passing. The flow scripts stand as of bed8e51;
-every figure here names the run that gave it.
+levels with every own check passing; that has not happened for the top.
+The top's last SIGNOFF PASS, on the flow of be16ef3 (recorded at 35e0503,
+runs/region_extractor_signoff.rst), was built stage by stage over several
+sessions with two steps by hand and does not count. Every figure below
+names the run that gave it. Flow scripts stand as of a875f0e.
 
 ## Targets and results
 
-Partition figures are from the clean run of efdf2e7; top figures, where
-no clean-run figure exists yet, from the top's last whole sign-off (flow of
-be16ef3) and marked "be16ef3".
+Partition figures are from the clean runs of efdf2e7, fa69757 and
+2e4ef69, which built the same final DEF. Top figures are from the clean run
+of 2e4ef69 ("2e4ef69", SIGNOFF FAIL on slack and electrical), and for
+comparison from the top's last whole sign-off, built stage by stage on the
+flow of be16ef3 ("be16ef3", SIGNOFF PASS, not a clean run).
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
-| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.458 ns slow, +1.783 ns typical, +2.504 ns fast; reset recovery +0.260 ns slow (the worst of all). Shift (25 MHz): +12.458 ns slow. Top (be16ef3): +0.106 ns slow, +1.639 ns typical, +2.151 ns fast | partition: clean run, whole sign-off; top: runs/region_extractor_signoff.rst |
-| hold at the fast corner, 0.05 ns uncertainty | partition +0.038 ns fast, +0.059 ns typical, +0.063 ns slow, both modes. Top (be16ef3): +0.024 ns fast; flat +0.018 ns fast | same; `make flat-timing` (be16ef3) |
+| core clock 100 MHz at slow 1.08 V 125 C, 5% derate, 0.3 ns setup uncertainty | partition, func: setup +0.458 ns slow, +1.783 ns typical, +2.504 ns fast; reset recovery +0.260 ns slow (the worst of all). Shift (25 MHz): +12.458 ns slow. Top (2e4ef69): **-0.046 ns slow (2 endpoints, fails)**, +1.477 ns typical, +2.067 ns fast; reset recovery +4.366 ns slow. Top (be16ef3): +0.106 ns slow | partition: clean run, whole sign-off; top: clean run of 2e4ef69; runs/region_extractor_signoff.rst (be16ef3) |
+| hold at the fast corner, 0.05 ns uncertainty | partition +0.038 ns fast, +0.059 ns typical, +0.063 ns slow, both modes. Top (2e4ef69): **-0.074 ns fast (55 endpoints, fails)**, +0.003 ns typical, +0.048 ns slow; flat -0.089 ns fast. Top (be16ef3): +0.024 ns fast | same; `make flat-timing` in the clean run |
 | patch interval at most 2,560 cycles at 64 labels a tile, down to UF_QUEUE_DEPTH 4 | 2,288 (workload) and 2,352 (comb) at UF_QUEUE_DEPTH 16; 2,336 and 2,392 at 8; 2,368 and 2,424 at 4 | top sign-off bench (depth 16); `make bench-depths` (4, 8, 16) |
 | tile interval at most 2,560 cycles | 2,144 | partition sign-off bench, clean run |
 | pixel read latency at most 4 cycles | 3 on the read-back port; 3 on the labeling path (address register to the block register, `make bench-tile`) | partition sign-off bench, clean run; tb/README.rst |
 | partition outline, 52% utilization | 1,372.80 x 1,005.48 um die (goal on `die_area_um2` passes) | clean run, `goals` and `placement` |
 | top outline near-square, channels at most 30 um | 2,815.68 x 2,748.06 um (aspect 1.025), spine 699.30 um, channels 29.76 um | floorplan stage of the clean run |
 | partition size (estimate 14,000 placed cells) | 14,835 placed without fill and decap, and 14,312 decap cells; 9,007 synthesized (8,114 without ABC's buffers) | clean run; the breakdown by kind is of the clean run of a3db455 (14,848 cells, doc/specification.rst, Placed cells by kind) |
-| top own size (estimate 16,000 placed cells) | 28,786 synthesized; 46,792 placed (be16ef3) | top sign-off (be16ef3) |
-| coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches); top 99.5/99.5% (be16ef3) | sign-off coverage |
-| mutants 85% caught, 70% in control logic | partition 29/30 and 20/20 (clean run); with the benches of cbcaa4a, partition 29/30 and 20/20, top 28/30 and 18/20 | sign-off mutants; survivors in tb/README.rst |
-| static IR drop 3% per rail, shared between levels | partition 0.138% (VDD), 0.115% (VSS) with ideal supplies at its TopMetal1 pins; top 0.110% and 0.116% (be16ef3) | clean run `ir`; top sign-off (be16ef3) |
-| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean, 0 antenna faults; top (be16ef3): 0 DRC, LVS clean | clean run; top sign-off (be16ef3) |
-| power | partition 19.48 mW at typical on the `random` run; top 107.6 mW (be16ef3) | clean run; top sign-off (be16ef3) |
-| clock trees | partition: registers at 1.805 to 2.484 ns (skew 0.679 ns) slow, 0.782 to 1.175 ns (0.394 ns) fast (clean run of a3db455); clock slew 103 ps at typical (150 allowed, clean run of efdf2e7) | `make clock-tree` on the a3db455 partition, sign-off `clocks` |
-| scan shift 25 MHz, full scan | partition: passes on the clean run's final netlist; top (be16ef3): 11 chains, 4,417 shifts | `make scan-tile`, `make scan-top` |
-| no control output unknown after reset (four-state) | partition: passes on the clean run's final netlist; top (be16ef3) passes | `make xcheck-tile`, `make xcheck-top` |
+| top own size (estimate 16,000 placed cells) | 28,786 synthesized (26,076 without ABC's buffers); 46,257 placed without decap and fill (16,396 logic, 9,200 flops, 445 clock gates, 3,040 clock tree, 128 balance cells, 2,017 hold gates, 12,432 repair buffers, 886 ties, 1,713 diodes), and 16,168 decap cells | `make cell-breakdown` in the clean run of 2e4ef69 |
+| coverage 90% of lines and branches | partition 100/100% (794 lines, 304 branches); top 99.5/99.5% (2141 of 2151 lines, 873 of 877 branches; 2e4ef69) | sign-off coverage, clean runs |
+| mutants 85% caught, 70% in control logic | partition 29/30 and 20/20 (clean run); top 28/30 and 18/20 (2e4ef69) | sign-off mutants; survivors in tb/README.rst |
+| static IR drop 3% per rail, shared between levels | partition 0.138% (VDD), 0.115% (VSS) with ideal supplies at its TopMetal1 pins; top 0.106% and 0.125% (2e4ef69); sums 0.244% and 0.240% | clean runs, `ir` and `make ir-share` |
+| DRC and LVS clean (IHP, no waiver) | partition: 0 DRC violations (862 rules), LVS clean, 0 antenna faults; top (2e4ef69): `drc` (2,269 s), `lvs`, `routing` and `antenna` pass | clean runs |
+| power | partition 19.48 mW at typical on the `random` run; top 108.5 mW at typical on the `workload` run, 81.2 mW of it in the macros and partitions (2e4ef69) | clean runs |
+| clock trees | partition clk: 1.804 to 2.485 ns (skew 0.681 ns) slow, 0.782 to 1.181 ns (0.400 ns) fast. Top clk: 3.655 to 4.516 ns (0.861 ns) slow, 1.602 to 2.059 ns (0.457 ns) fast; pclk 0.217 / 0.102 ns. Flat clk over 18,844 registers: 3.044 to 4.516 ns (1.472 ns) slow, 0.725 ns fast, the partitions' registers 0.66 to 0.74 ns (slow) and 0.28 to 0.34 ns (fast) earlier than the top's. Clock slew 101 ps at typical (150 allowed) | `make clock-tree` and sign-off `clocks`, clean run of 2e4ef69 |
+| scan shift 25 MHz, full scan | partition: passes on the clean run's final netlist; top: 11 chains, 4,417 shifts, passes (2e4ef69) | `make scan-tile`, `make scan-top` |
+| no control output unknown after reset (four-state) | partition and top pass on the final netlists of the clean run of 2e4ef69 | `make xcheck-tile`, `make xcheck-top` |
 
 ## Open items
 
-- The top has no verdict on the new flow (see Status). Its closure round
-  works in places where the route stage leaves no free site: the logic
-  beside the parent banks, in the reducer and at the west end of the spine
-  is packed, so cells that the round adds or resizes are legalized up to
-  227 um away even with decap cleared 20 um round them
-  (runs/region_extractor_close.rst). A reserve of free sites kept there at
+- **Top sign-off.** The clean run of 2e4ef69 fails `slack` (setup
+  -0.046 ns on 2 endpoints, hold -0.074 ns on 55) and `electrical` (8 pins)
+  at the top, and the own check `flat-timing` with them. The partition is
+  signed off.
+- **Top clock tree.** As routed, the top's tree arrives 0.52 ns later on
+  average than the tree stage planned, per register from +0.20 to
+  +1.18 ns (correlation 0.19), with either clock wire estimate tried; the
+  partitions' registers end 0.66 to 0.74 ns earlier than the top's at the
+  slow corner, and most hold misses run from partition outputs into the
+  top. The balance is made on estimates that routing does not keep
+  (runs/region_extractor_cts.rst). 2e4ef69 (clock nets on Metal4 and
+  Metal5, estimated so) moved the global route's estimate but not the
+  routed tree; why the estimates miss long clock nets by this much was not
+  found.
+- **Top closure round.** On that tree it starts at -1.6 ns setup and
+  -0.18 ns hold and changes over a thousand cells; legalizing them in the
+  packed reducer frees and shifts neighbours, some over 100 um, which the
+  rounds' 40 um limit should have stopped (they end after 30 um). A second
+  pass (a875f0e, after the clean run, work tree only) leaves hold at
+  -0.011 ns on 8 endpoints and 3 slew pins; a third pass was started in the
+  work tree (runs/region_extractor_close.rst). A reserve of free sites at
   placement was not tried.
-- The flow after fa69757 (1865534, 67d6940, bed8e51: the closure round's
-  port step, the top tree's balance in four cell sizes and the pclk root
-  buffer) ran in work-tree trials only, stage by stage; no clean run of it
-  has been made.
-- The top's clock tree has 0.8 ns of skew at both corners on the partition
-  views of efdf2e7 (0.69 and 0.43 ns on those of cecbbd6), spread inside
-  the gated branches of the union-find (engine 1 from 3.67 to 4.34 ns at
-  the slow corner); the cause was not found. Setup at the slow corner in
-  the 1865534 trial, +0.006 ns, leaves no margin (runs/region_extractor_cts.rst).
-- Both levels' detailed routes still need antenna repair rounds after them
-  (two at each level in the runs of this round), each a partial detailed
-  route, though the global routes are repaired with diodes at a margin of
-  80% (partition) and 50% (top).
-- Partition-edge diodes stay at the top (1,311): the partition's LEF gives
-  gate and diffusion areas, but not the metal inside the partition, which
-  the installed OpenROAD ignores as `ANTENNAPARTIALMETALAREA`
-  (doc/integration.rst, Decap and antennas). The strict antenna check
-  (`make antenna-strict`), which stands in for the cross-edge antennas that
-  signoff does not see, ran once on a merged top GDS, that of the work-tree
-  trial of 1865534 (1,091 s on 4 threads): it found no fault at the
-  partition edges, only 40 markers on one net inside the partition,
-  `u_pixbuf/net6792` (scan enable of the read-back flops, 800 um of Metal3
-  joined to its driver only on Metal4), at a ratio of 200.04 against 200,
-  reported once for the partition cell. The partition's own GDS gives the
-  same. The kit's deck and signoff pass that net. It stays a listed miss of
-  the check, and with it the check fails.
-- Determinism: the partition's final DEF is the same in the clean clones
-  of efdf2e7 and fa69757 (cece2470), as it was in those of a3db455 and
-  cecbbd6 (2c197fee) before the closure round changed; three placements of
-  one top floorplan agree (runs/signoff_clean.rst,
-  runs/region_extractor_crossbar.rst). The top's databases after placement
-  were not compared between builds.
-- Clock-tree bounds of `make clock-tree` are still the first, loose ones
-  (1.5 ns a level, 2.5 ns flat), since the top's trees of the new flow have
-  not been measured on sign-off parasitics.
+- **Flow after the clean run.** a875f0e adds the top's second closure
+  pass; it ran in a work tree only, not in a clean run.
+- **Antennas.** Both levels' detailed routes still need antenna repair
+  rounds after them (three at the top in the clean run). Partition-edge
+  diodes stay at the top (1,312), since the installed OpenROAD ignores
+  `ANTENNAPARTIALMETALAREA` in the partition's LEF (doc/integration.rst,
+  Decap and antennas). The own check `make antenna-strict` failed on the
+  merged GDS of the 1865534 trial on one net inside the partition,
+  `u_pixbuf/net6792`, at a ratio of 200.04 against 200 (40 markers); the
+  kit's deck and signoff pass that net. It stays a listed miss of the
+  check.
+- **Clock-tree bounds.** `make clock-tree` still holds the first, loose
+  bounds (1.5 ns within a level, 2.5 ns flat). The clean run measured
+  0.861 ns at the top, 0.681 ns in the partition and 1.472 ns flat at the
+  slow corner; reasoned bounds were not set, since the top's skew is the
+  open fault above.
+- **Release 1.0 is not declared**: the top has no SIGNOFF PASS from a
+  clean run, and `signoff run --release` has not run on either level.
+  `make handoff` has run on the partition only.
 - The crossbar's request registers sit on their drivers, so their D nets
-  are short; their output nets to the engines are long (up to 845 um at
-  placement) and are buffered by repair. A wider gap between the banks
-  overflowed global routing (design review, Review of the union-find
-  floorplan change).
-- Release 1.0 is not declared: the top has no clean-run verdict, and
-  `signoff run --release` has not run on either level. `make handoff` has
-  run on the partition only.
+  are short; their output nets to the engines are long and are buffered by
+  repair (a request register's output carried 333 fF at 2.1 ns of slew on
+  the route's extraction in the 2e4ef69 trial).
 - Surviving mutants are listed with their reasons in tb/README.rst; five
   survive sign-off, each caught by a make-target bench with internal
   probes, which sign-off's bench may not use.
