@@ -483,13 +483,43 @@ Skew is part of every path's slack, so it needs no bound of its own where
 setup and hold pass. It does cost both: hold at the fast corner is held by
 708 delay cells, and the slow corner's 0.68 ns is seven times the
 partition's setup margin. The own check is meant to bound the skew at
-about what the trees give, so that a tree that gets worse is caught, but
-the top's trees of the new flow have not been measured with sign-off
-parasitics yet, so ``make clock-tree`` still holds the first, loose bounds
-of 1.5 ns within a level or a partition copy and 2.5 ns over the flat
-design. The top's tree stage of the clean run of a3db455 gave its own
-registers 3.608 to 4.302 ns (skew 0.694 ns) at the slow corner and 1.767
-to 2.192 ns (0.425 ns) at the fast one, on placement parasitics.
+about what the trees give, so that a tree that gets worse is caught. The
+clean run of 2e4ef69 measured, on sign-off's parasitics (``make
+clock-tree``):
+
+.. list-table:: Clock trees, clean run of 2e4ef69
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock, level
+     - slow (ns)
+     - fast (ns)
+     - skew slow / fast (ns)
+   * - clk, partition
+     - 1.804 to 2.485
+     - 0.782 to 1.181
+     - 0.681 / 0.400
+   * - clk, top's own registers
+     - 3.655 to 4.516
+     - 1.602 to 2.059
+     - 0.861 / 0.457
+   * - pclk, top
+     - 3.728 to 3.945
+     - 1.617 to 1.719
+     - 0.217 / 0.102
+   * - clk, flat (18,844 registers)
+     - 3.044 to 4.516
+     - 1.335 to 2.059
+     - 1.472 / 0.725
+
+Flat, the partitions' registers arrive 0.66 to 0.74 ns before the top's
+mean at the slow corner and 0.28 to 0.34 ns at the fast one, where the
+tree stage had balanced the two within 0.1 ns on its estimate: the top's
+tree, as routed, is about 0.5 ns slower than the tree stage planned, and
+that top is not signed off (README, Open items). The bounds of ``make
+clock-tree`` therefore stay the first, loose ones, 1.5 ns within a level or
+a partition copy and 2.5 ns over the flat design; reasoned bounds wait for
+a top whose routed tree matches its plan.
 
 At the top the partitions' registers are clocked at the arrival at their
 ``clk`` pin plus the insertion delay of the partition's Liberty view. The
@@ -498,7 +528,10 @@ apart, and the tree stage adds delay cells at the root of whichever side is
 early until the mean arrival at the top's own registers is within 0.3 ns of
 the partitions' mean at the slow corner. Flat across the hierarchy the
 spread is therefore the top's own skew and the partitions' skew around two
-means at most 0.3 ns apart.
+means at most 0.3 ns apart on the tree stage's estimate. The top's clock
+nets are routed on Metal4 and Metal5, and the tree stage estimates their
+wires with those layers' resistance (2e4ef69); as measured above, the routed
+tree does not keep that estimate.
 
 Test
 ====
