@@ -333,6 +333,10 @@ Verdicts::
      fail hold/func/fast_1p32V_m40C: -0.074226 ns (at least 0), u_tile_se/edge_last to u_seam/in_last[3]$_DFFE_PN0P_/D; 55 of 19123 endpoints miss, by 0.9815 ns in all
    OWN PASS: scan-tile, xcheck-tile, outlines, ir-share, cell-breakdown, clock-tree, xcheck-top, scan-top
    OWN FAIL: flat-timing (setup -0.046 ns slow, hold -0.089 ns fast, flat)
+   OWN FAIL: antenna-strict (1,344 s on the merged top GDS)
+     Ant.b_Metal5         260.893      200.0      2  1066.838 1378.460
+     Ant.b_Metal3         200.042      200.0      8  835.600 734.540
+     antenna-strict: 46 markers in 5 of 31 rules
 
 Every other check of the top passes, among them drc, lvs, routing,
 antenna, ir (0.106% VDD, 0.125% VSS), power (108.5 mW), clocks (clock
@@ -364,7 +368,11 @@ Where the top's route and closure went:
   on its own estimate, with 1,066 changed cells to legalize among packed
   logic (3,355 neighbours freed, 827 shifted, up to 118 um).
 
-The run's wall time to both verdicts was 2 h 57 min, and 3 h 6 min to the
-last own check but antenna-strict, within the 5.5 hours of the closure
+The Metal3 row is the partition's known net ``u_pixbuf/net6792``. The
+Metal5 row is new: a top net with two gates, at a point over a pin of
+parent bank 0, not identified further (README, Open items).
+
+The run's wall time to both verdicts was 2 h 57 min, and 3 h 33 min to the
+last own check (antenna-strict, which ran beside other work), within the 5.5 hours of the closure
 issue; it ends without a top sign-off. The second closure pass that
 a875f0e adds was not part of this run.
