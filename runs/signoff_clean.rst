@@ -319,7 +319,8 @@ Stage wall times (``build/stage_times.txt``)::
               5_extract 21 s, close/5_close1 2,825 s, final/6_final 82 s
    05:04:14 top GDS written
    05:42:19 top sign-off ended (38 minutes; drc 2,269 s of it)
-   05:51:28 top own checks ended (antenna-strict apart, below)
+   05:51:28 top own checks ended but antenna-strict
+   06:07:17 make signoff ended, status 2 (12,121 s)
 
 Verdicts::
 
@@ -372,7 +373,7 @@ The Metal3 row is the partition's known net ``u_pixbuf/net6792``. The
 Metal5 row is new: a top net with two gates, at a point over a pin of
 parent bank 0, not identified further (README, Open items).
 
-The run's wall time to both verdicts was 2 h 57 min, and 3 h 33 min to the
+The run's wall time to both verdicts was 2 h 57 min, and 3 h 22 min (12,121 s, `make signoff` ended with status 2) to the
 last own check (antenna-strict, which ran beside other work), within the 5.5 hours of the closure
 issue; it ends without a top sign-off. The second closure pass that
 a875f0e adds was not part of this run.

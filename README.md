@@ -27,7 +27,7 @@ The RTL is frozen at b696bd9 with the outlines of both levels
 
 **Clean run of 2e4ef69** (`make signoff SIGNOFF_RECORD=--record` on a
 fresh clone with an empty `build/`, 15 cores, openroad sessions at 8
-threads; started 02:45 UTC, top verdict 3 h later, own checks 3 h 25 min
+threads; started 02:45 UTC, top verdict 2 h 57 min later, `make signoff` ended 3 h 22 min
 after the start):
 
 - **Partition: SIGNOFF PASS**, 28 checks passing (`lock` is not
