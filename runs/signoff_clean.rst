@@ -374,6 +374,6 @@ Metal5 row is new: a top net with two gates, at a point over a pin of
 parent bank 0, not identified further (README, Open items).
 
 The run's wall time to both verdicts was 2 h 57 min, and 3 h 22 min (12,121 s, ``make signoff`` ended with status 2) to the
-last own check (antenna-strict, which ran beside other work), within the 5.5 hours of the closure
-issue; it ends without a top sign-off. The second closure pass that
+last own check (antenna-strict, which ran beside other work), within the 5.5-hour aim for a whole
+rebuild; it ends without a top sign-off. The second closure pass that
 a875f0e adds was not part of this run.
