@@ -370,8 +370,9 @@ Where the top's route and closure went:
   logic (3,355 neighbours freed, 827 shifted, up to 118 um).
 
 The Metal3 row is the partition's known net ``u_pixbuf/net6792``. The
-Metal5 row is new: a top net with two gates, at a point over a pin of
-parent bank 0, not identified further (README, Open items).
+Metal5 row is new: two gates at a point inside the outline of parent bank
+0, 41 um inside its east edge; the net was not identified (README, Open
+items).
 
 The run's wall time to both verdicts was 2 h 57 min, and 3 h 22 min (12,121 s, ``make signoff`` ended with status 2) to the
 last own check (antenna-strict, which ran beside other work), within the 5.5-hour aim for a whole

@@ -47,8 +47,8 @@ after the start):
   `scan-top` and `xcheck-top` pass; `flat-timing` fails with the top's
   slack misses (flat hold -0.089 ns at the fast corner); `antenna-strict`
   fails (1,344 s on the merged GDS): the partition's known net at a ratio
-  of 200.04, and a new top net at Metal5, ratio 260.9 on two gates, at a
-  pin of parent bank 0 (open items).
+  of 200.04, and a new marker at Metal5, ratio 260.9 on two gates, inside
+  parent bank 0's outline (open items).
 
 The top's placement and tree in the clean run are the same, byte for
 byte, as those of a work-tree trial of the same scripts on the fa69757
@@ -135,9 +135,10 @@ flow of be16ef3 ("be16ef3", SIGNOFF PASS, not a clean run).
   `u_pixbuf/net6792`, at a ratio of 200.04 against 200 (40 markers); the
   kit's deck and signoff pass that net. It stays a listed miss of the
   check. On the merged GDS of the clean run of 2e4ef69 the check also
-  marks a top net at Metal5 with a ratio of 260.9 on two gates, at
-  (1066.8, 1378.5) um, which lies over a pin of parent bank 0
-  (`u_union_find/u_uf_bank0`); the net was not identified. The trial of
+  marks two gates at Metal5 with a ratio of 260.9, at
+  (1066.8, 1378.5) um, inside the outline of parent bank 0
+  (`u_union_find/u_uf_bank0`, placed R90), 41 um inside its east edge; no pin
+  of the bank lies within 3 um of it, and the net was not identified. The trial of
   1865534 had no such marker; 2e4ef69 moved the clock nets, the bank's
   clock pin among them, to Metal4 and Metal5, which may be the cause (not
   checked). The SRAM's LEF gives no antenna gate area, so the flow's own
