@@ -69,18 +69,37 @@ top-close2: top-close
 	  grep -h '^close:' $(TOP_CLOSE2)/5_close2.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
 	  flow/stamp.sh write $(TOP_CLOSE2)/close.stamp $(TOP_CLOSE2_INPUTS); fi
 
+# Third pass of the closure round, on the extraction of the second, in
+# $(TOP_CLOSE3). In the work-tree trial of the 2e4ef69 top it repaired what
+# the second pass left (8 hold endpoints at -0.011 ns, 3 slew pins) with 215
+# changed cells, and sign-off's slack, electrical, antenna, corners and
+# clocks checks then passed (setup +0.057 ns slow, hold +0.014 ns fast;
+# runs/region_extractor_close.rst). Neither pass ran in a clean run yet.
+TOP_CLOSE3 := $(TOP)/close3
+TOP_CLOSE3_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
+                    flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
+.PHONY: top-close3
+top-close3: top-close2
+	@if flow/stamp.sh check $(TOP_CLOSE3)/close.stamp $(TOP_CLOSE3_INPUTS); then echo "top-close3: unchanged"; else \
+	  rm -rf $(TOP_CLOSE3) && mkdir -p $(TOP_CLOSE3) && \
+	  EXTRACT_STAGE=close2/5_eco $(call session,$(TOP_CLOSE3)/5_extract.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) CLOSE_INPUT=$(TOP_CLOSE2) CLOSE_STAGE=5_eco CLOSE_DIR=$(TOP_CLOSE3) CLOSE_OUTPUT=5_eco CLOSE_PASS=3 \
+	    CORNERS='slow typical fast' $(call session,$(TOP_CLOSE3)/5_close3.log,flow/eco_close.tcl) && \
+	  grep -h '^close:' $(TOP_CLOSE3)/5_close3.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
+	  flow/stamp.sh write $(TOP_CLOSE3)/close.stamp $(TOP_CLOSE3_INPUTS); fi
+
 # Final database, DEF and netlist, and the GDS streamed from the DEF with
 # the kit's cell and SRAM layouts and the partition's own GDS, all in
 # $(TOP_FINAL). The .lyt names its LEFs relative to the DEF's folder, so it
 # is written there.
 TOP_FINAL := $(TOP)/final
-TOP_FINAL_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
+TOP_FINAL_INPUTS = $(TOP_CLOSE3)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
                    $(TOP_SDC) $(TILE_CLOSE_VIEWS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) \
                    $(TILE_CLOSE)/6_final.gds
-top-final: top-close2
+top-final: top-close3
 	@if flow/stamp.sh check $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
 	  rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
-	  cp $(TOP_CLOSE2)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
+	  cp $(TOP_CLOSE3)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
 	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_FINAL) $(call session,$(TOP_FINAL)/6_final.log,flow/top_finish.tcl) && \
 	  grep 'final:' $(TOP_FINAL)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
