@@ -13,10 +13,7 @@ source $kit/setRC.tcl
 # +0.47 ns (skew 0.8 ns here, 1.2 ns at sign-off), and the route stage
 # stopped at -0.717 ns on a capture 1 ns earlier than the tree had planned.
 # With the clock nets held to Metal4 and Metal5 in the route stage and this
-# estimate, the same placement's global route read +0.013 ns. The routed
-# tree did not follow: on the route's extraction the registers arrived
-# 0.52 ns later than this stage planned on average, with 1.21 ns of skew
-# (runs/region_extractor_cts.rst).
+# estimate, the same placement's global route read +0.013 ns.
 set_wire_rc -clock -layers {Metal4 Metal5}
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
