@@ -443,6 +443,17 @@ top, without the partitions.
      - 46,376 (and 15,509 decap)
      - not read
      - hold misses 55 to 8, pins over a limit 8 to 3 (``region_extractor_close.rst``)
+   * - 7d8ca33 (work tree, the 2e4ef69 top)
+     - region_extractor
+     - third closure pass; sign-off's slack, electrical, antenna, corners, clocks
+     - +0.057
+     - 0
+     - +0.014
+     - 0
+     - 0 after the pass's route
+     - 46,427 (and 15,110 decap)
+     - not read
+     - the five checks pass (``region_extractor_close.rst``)
 
 Records
 =======

@@ -279,3 +279,30 @@ tree stage planned (``region_extractor_cts.rst``). Neither the pass count
 nor the legalization converges on this top as it stands; the closure has
 to start nearer, from a tree whose routed arrivals are what the tree
 stage balanced.
+
+A third pass (7d8ca33)
+======================
+
+A third pass, on the extraction of the second, in the same work tree::
+
+   close: 5_close3 before, setup 0.063 ns slow (typical 1.474, fast 2.067), hold -0.011 ns fast (slow 0.038), 3 slew, 0 capacitance violations
+   close: 5_close3 after the clock leaves and the electrical margin, setup 0.063 ns slow, hold -0.011 ns fast (slow 0.038), 0 slew, 0 capacitance violations
+   close: 12 cells found no site within 40 um; 351 cells within 15 um of them freed
+   close: 21 cells found no site within 40 um; 910 cells within 30 um of them freed
+   close: 910 neighbouring cells freed, 180 of them shifted, at most 155.34 um
+   close: 215 cells changed, 417 nets rerouted
+   close: 0 DRC violations, 0 antenna violations after the route and 2 repair rounds
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+
+Setup is +0.057 ns at the slow corner (``u_engine0/read_data[13]`` to
+``side_value[36]``) and hold +0.014 ns at the fast corner (a partition
+output into ``u_reducer/in_data[312]``). 7d8ca33 makes the third pass a
+stage of its own (``top-close3``), from which the final stage now takes
+its database. The passes converge here, but slowly (1,066, then about 200
+changed cells a pass) and with little margin; a neighbour still went
+155 um.
