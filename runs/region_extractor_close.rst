@@ -306,3 +306,12 @@ stage of its own (``top-close3``), from which the final stage now takes
 its database. The passes converge here, but slowly (1,066, then about 200
 changed cells a pass) and with little margin; a neighbour still went
 155 um.
+
+A whole sign-off run on that work-tree database (``signoff run
+signoff/region_extractor.toml -j 8``) passed 21 checks, among them
+routing, antenna, electrical, slack, clocks, sdc, constrained, crossings,
+macros, rtl and mutants. Eight more could not run there, since the work
+tree lacked the synthesized netlist and the partition's sign-off report
+(size, equiv, gatesim, power, ir, drc, lvs, levels), and ``record``
+compared with rows of an older build. It is no sign-off; the clean clone
+was started again for that (``signoff_clean.rst``).

@@ -63,14 +63,20 @@ Its repairs (over a thousand changed cells, most of them hold gates in the
 packed reducer) move other cells when legalized and leave new faults. A
 second closure pass (a875f0e, `top-close2`, after the clean run) was tried
 in a work tree: setup then passed, and hold (8 endpoints, -0.011 ns) and
-slew (3 crossbar pins) still failed (runs/region_extractor_close.rst).
+slew (3 crossbar pins) still failed. A third pass (7d8ca33, `top-close3`)
+then passed sign-off's slack, electrical, antenna, corners and clocks
+checks in the work tree (setup +0.057 ns slow, hold +0.014 ns fast;
+runs/region_extractor_close.rst). `make signoff` was started again in the
+clean run's clone, advanced to 47b9633, where the content stamps keep every
+stage up to the top's first closure pass; its result is not in this
+README.
 
 The design is signed off only when a clean run ends SIGNOFF PASS at both
 levels with every own check passing; that has not happened for the top.
 The top's last SIGNOFF PASS, on the flow of be16ef3 (recorded at 35e0503,
 runs/region_extractor_signoff.rst), was built stage by stage over several
 sessions with two steps by hand and does not count. Every figure below
-names the run that gave it. Flow scripts stand as of a875f0e.
+names the run that gave it. Flow scripts stand as of 7d8ca33.
 
 ## Targets and results
 
@@ -121,11 +127,13 @@ flow of be16ef3 ("be16ef3", SIGNOFF PASS, not a clean run).
   packed reducer frees and shifts neighbours, some over 100 um, which the
   rounds' 40 um limit should have stopped (they end after 30 um). A second
   pass (a875f0e, after the clean run, work tree only) leaves hold at
-  -0.011 ns on 8 endpoints and 3 slew pins; a third pass was started in the
-  work tree (runs/region_extractor_close.rst). A reserve of free sites at
-  placement was not tried.
-- **Flow after the clean run.** a875f0e adds the top's second closure
-  pass; it ran in a work tree only, not in a clean run.
+  -0.011 ns on 8 endpoints and 3 slew pins, and a third passes sign-off's
+  timing and electrical checks with little margin (+0.057 ns setup,
+  +0.014 ns hold), in a work tree (runs/region_extractor_close.rst). A
+  reserve of free sites at placement was not tried.
+- **Flow after the clean run.** a875f0e and 7d8ca33 add the top's second
+  and third closure passes; they ran in a work tree only, not in a clean
+  run from an empty `build/`.
 - **Antennas.** Both levels' detailed routes still need antenna repair
   rounds after them (three at the top in the clean run). Partition-edge
   diodes stay at the top (1,312), since the installed OpenROAD ignores
