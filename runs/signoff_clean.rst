@@ -378,3 +378,18 @@ The run's wall time to both verdicts was 2 h 57 min, and 3 h 22 min (12,121 s, `
 last own check (antenna-strict, which ran beside other work), within the 5.5-hour aim for a whole
 rebuild; it ends without a top sign-off. The second closure pass that
 a875f0e adds was not part of this run.
+
+Started again in the same clone (47b9633)
+=========================================
+
+After the work-tree trials of the second and third closure passes, the
+clone of the 2e4ef69 run was advanced to the repository's head and
+``make signoff SIGNOFF_RECORD=--record`` started again in it, with no step
+by hand; the content stamps keep every stage whose inputs did not change.
+A first start at 7d8ca33 (06:37:27) found the top's tree script changed
+(a comment added in bf0a8de) and began the tree stage again; it was
+stopped within a minute, the comment was taken back in 47b9633, and the
+run started again at 06:40:58. Every stage up to the top's first closure
+pass was then unchanged (``4_cts.odb`` still 50d2aafa; the stopped session
+had overwritten ``4_cts.log``), and the run went on from ``top-close2``.
+This is not a run from an empty ``build/``.
