@@ -454,6 +454,28 @@ top, without the partitions.
      - 46,427 (and 15,110 decap)
      - not read
      - the five checks pass (``region_extractor_close.rst``)
+   * - 4acb01b (clean run)
+     - tile_labeler
+     - whole sign-off
+     - +0.260 (recovery; setup +0.458)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 14,831 (and 14,312 decap)
+     - not read
+     - SIGNOFF PASS, final DEF cece2470 again (``signoff_clean.rst``)
+   * - 4acb01b (clean run)
+     - region_extractor
+     - whole sign-off, three closure passes
+     - +0.057
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 46,419 (and 15,110 decap)
+     - not read
+     - SIGNOFF PASS, 29 checks; flat hold +0.002 ns; own check antenna-strict fails (``signoff_clean.rst``)
 
 Records
 =======

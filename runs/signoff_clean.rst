@@ -393,3 +393,65 @@ run started again at 06:40:58. Every stage up to the top's first closure
 pass was then unchanged (``4_cts.odb`` still 50d2aafa; the stopped session
 had overwritten ``4_cts.log``), and the run went on from ``top-close2``.
 This is not a run from an empty ``build/``.
+
+The run started again at 47b9633 was ended, with every other process, by a
+machine restart during its second closure pass, and gave no result. Its
+build was lost with the machine.
+
+Clean run of 4acb01b
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of 4acb01b (flow
+scripts of 7d8ca33 and 47b9633) with an empty ``build/``, on this machine
+(15 cores, 48 GB, 8 threads a session), no step by hand. Stage wall times
+(``build/stage_times.txt``)::
+
+   07:53:09 make signoff started at 4acb01b
+   partition: 3_global 18 s, 3_place 20 s, 4_cts 31 s, 5_route 808 s,
+              close/5_close1 360 s, close/5_close2 219 s, 6_final 14 s, views 6 + 5 + 4 s
+   08:18:34 partition views written (25 minutes from the start)
+   top:       3_global 70 s, 3_place 73 s, 4_cts 216 s, 5_route 2,834 s,
+              close/5_close1 2,717 s, close2/5_close2 3,089 s,
+              close3/5_close3 1,682 s, final/6_final 63 s
+   11:18:53 top final database written (GDS after it)
+   about 12:05 top sign-off ended (drc 2,037 s, ir 678 s, mutants 788 s)
+   12:15:20 make signoff ended, status 2 (4 h 22 min; antenna-strict fails)
+
+Verdicts::
+
+   SIGNOFF PASS tile_labeler: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS region_extractor: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... power_mw=108.53 period_ns=10 setup_slack_ns=0.057162 hold_slack_ns=0.014291 timed_endpoints=56883
+   OWN PASS: scan-tile, xcheck-tile, outlines, ir-share, flat-timing, clock-tree, cell-breakdown, scan-top, xcheck-top
+   OWN FAIL: antenna-strict (klayout 1,193 s on the merged top GDS)
+     Ant.b_Metal5         251.812      200.0      2  1066.838 1378.460
+     Ant.b_Metal3         200.042      200.0      8  835.600 734.540
+     antenna-strict: 46 markers in 5 of 31 rules
+
+Flat timing (``make flat-timing``, signoff's netlists and parasitics of
+both levels)::
+
+   func   slow_1p08V_125C  setup  all    0.057    0.057   0.260    0.000
+   func   slow_1p08V_125C  hold   all    0.011    0.036   0.063    -0.025
+   func   fast_1p32V_m40C  hold   all    0.002    0.014   0.038    -0.012
+
+(columns: flat, top, partition, flat minus the worse level, in ns). Flat
+hold is 12 ps worse than the top's own figure at the fast corner and
+25 ps at the slow corner; it passes by 2 ps.
+
+The partition's final DEF has checksum cece2470 again. The top went
+through the same lines as the clean run of 2e4ef69 and the work-tree
+trials of the second and third passes: global route setup +0.013 ns,
+0 violations and three antenna rounds after detailed routing; first pass
+-1.628 ns setup and -0.183 ns hold before, 1,066 changed cells; second
+pass -0.046 / -0.074 ns before, 383 changed cells, neighbours shifted up to
+100 um; third pass +0.063 / -0.011 ns before, 215 changed cells, a
+neighbour shifted 155 um. Sign-off's worst paths are those of the trial:
+setup ``u_engine0/read_data[13]`` to ``side_value[36]`` (+0.057 ns slow),
+hold a partition output into the top (+0.014 ns fast). The top's rows in
+``runs/signoff.csv`` come from this run (``--record`` in the clone); the
+partition's rows did not change.
+
+The route took 2,834 s against 3,171 s in the 2e4ef69 run, for the same
+result; the machine, not the route, differed. Whole run to both verdicts
+4 h 12 min, to the last own check 4 h 22 min, within the 5.5-hour aim.
