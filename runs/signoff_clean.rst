@@ -455,3 +455,23 @@ partition's rows did not change.
 The route took 2,834 s against 3,171 s in the 2e4ef69 run, for the same
 result; the machine, not the route, differed. Whole run to both verdicts
 4 h 12 min, to the last own check 4 h 22 min, within the 5.5-hour aim.
+
+Release runs and hand-off on the 4acb01b databases
+--------------------------------------------------
+
+In the work tree at ff3f4dd (same design, constraints and flow files as
+4acb01b), with ``build/`` pointing at the clean run's build::
+
+   signoff run signoff/tile_labeler.toml --release -j 4       SIGNOFF PASS tile_labeler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/region_extractor.toml --release -j 8   SIGNOFF PASS region_extractor: 31 passed; not applicable: frozen, rebuilt, faults
+   (14:13 to 14:30 UTC; lock, record and, at the top, levels pass)
+
+``make handoff`` in the clone (14:28 to 14:32 UTC) wrote the top's views
+and read back every view of both levels::
+
+   handoff_gds: 349 cells, 540329 instances under region_extractor (84601 standard cells), 8 empty kit frames, 2815.68 x 2748.06 um
+   handoff: region_extractor.lef 2815.68 x 2748.06 um, 243 signal pins, VSS GROUND 36 on TopMetal2, VDD POWER 35 on TopMetal2
+   handoff: region_extractor_slow.lib, 245 pins as in the LEF, 340 arcs, 1.08 V
+   handoff-check: tile_labeler region_extractor read back from build/handoff
+
+Release 1.0 is not declared: the own check ``antenna-strict`` fails.

@@ -49,10 +49,15 @@ So both levels have SIGNOFF PASS from one clean run, and the design is
 **not signed off** in the specification's sense, since one own check fails.
 The top's stages repeated the 2e4ef69 clean run and the work-tree trials
 line for line (route, each closure pass and sign-off's figures), which
-shows the flow repeating at a fixed thread count. `signoff run --release`
-was started at both levels on this run's databases at 14:13 UTC; its
-result is in runs/signoff_clean.rst where it ended before this commit.
-Release 1.0 is not declared while `antenna-strict` fails.
+shows the flow repeating at a fixed thread count.
+
+On this run's databases, in the work tree (with the locked limits beside
+it): `signoff run --release` gives **SIGNOFF PASS** at both levels
+(partition 30 passed, top 31 passed, lock, record and levels among them;
+14:13 to 14:30 UTC), and `make handoff` built and read back every view of
+both levels (14:28 to 14:32 UTC; top GDS 2,815.68 x 2,748.06 um, LEF 243
+signal pins, Liberty at three corners, netlists, SPEF, SDC). **Release 1.0
+is not declared** while the own check `antenna-strict` fails.
 
 Every figure below names the run that gave it.
 
@@ -127,7 +132,8 @@ run of 4acb01b ("4acb01b", SIGNOFF PASS).
   measured 0.865 ns at the top, 0.681 ns in the partition and 1.488 ns flat
   at the slow corner. Reasoned bounds were not set.
 - **Release 1.0 is not declared**: the own check `antenna-strict` fails.
-  `make handoff` has run on the partition only.
+  The release runs and `make handoff` of both levels pass on the clean run
+  of 4acb01b.
 - The crossbar's request registers sit on their drivers, so their D nets
   are short; their output nets to the engines are long and are buffered by
   repair (a request register's output carried 333 fF at 2.1 ns of slew on
