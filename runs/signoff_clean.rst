@@ -459,7 +459,8 @@ result; the machine, not the route, differed. Whole run to both verdicts
 Release runs and hand-off on the 4acb01b databases
 --------------------------------------------------
 
-In the work tree at ff3f4dd (same design, constraints and flow files as
+In the work tree at 4acb01b (the top rows of runs/signoff.csv from the clean
+run were copied in a minute after the start, and committed in ff3f4dd; same design, constraints and flow files as
 4acb01b), with ``build/`` pointing at the clean run's build::
 
    signoff run signoff/tile_labeler.toml --release -j 4       SIGNOFF PASS tile_labeler: 30 passed; not applicable: frozen, rebuilt, levels, faults
