@@ -32,9 +32,9 @@ read_sdc constraints/$level.flow.sdc
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 
-proc place_diode {net x y} {
+proc place_diode {net x y {prefix partition_diode}} {
   global block diode diode_count
-  set cell [odb::dbInst_create $block $diode partition_diode_[incr diode_count]]
+  set cell [odb::dbInst_create $block $diode ${prefix}_[incr diode_count]]
   [$cell findITerm A] connect $net
   set blockage [keepout_at $x $y]
   if {$blockage ne ""} {
@@ -147,6 +147,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Diodes at the SRAMs' inputs
+# The strict antenna deck (make antenna-strict) gives a layer's metal a
+# diode only where the diffusion is joined at that layer. On the clean run
+# of 4acb01b two gates inside parent bank 0, level with its address pins,
+# read 251.8 against 200 at Metal5: the address and data nets into the
+# parent banks carry 350 to 700 um of Metal5, and the SRAM's LEF gives 0.2
+# um2 of gate behind each address pin. So each input of a top SRAM that a
+# cell drives (the clock and the tied test inputs aside) gets a diode 12 um
+# outside the edge that holds the pin, just past the 10 um halo, where the
+# router joins it to the pin's wire on the lower metals.
+proc sram_pin_edge_point {inst pin gap} {
+  set box [$inst getBBox]
+  lassign [$pin getAvgXY] found x y
+  set west [expr {$x - [$box xMin]}]
+  set east [expr {[$box xMax] - $x}]
+  set south [expr {$y - [$box yMin]}]
+  set north [expr {[$box yMax] - $y}]
+  set nearest [lindex [lsort -real [list $west $east $south $north]] 0]
+  if {$nearest == $east} {
+    return [list [expr {[$box xMax] + $gap}] $y]
+  } elseif {$nearest == $west} {
+    return [list [expr {[$box xMin] - $gap}] $y]
+  } elseif {$nearest == $south} {
+    return [list $x [expr {[$box yMin] - $gap}]]
+  }
+  return [list $x [expr {[$box yMax] + $gap}]]
+}
+proc driven_by_cell {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set master [[$term getInst] getMaster]
+      return [expr {![string match sg13g2_tie* [$master getName]]}]
+    }
+  }
+  return 0
+}
+set partition_diodes $diode_count
+set sram_gap [ord::microns_to_dbu 12]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(ABSTRACTS)} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK"
+        || [string match *CLK [[$pin getMTerm] getName]] || ![driven_by_cell $net]} {
+      continue
+    }
+    lassign [sram_pin_edge_point $inst $pin $sram_gap] x y
+    place_diode $net $x $y sram_diode
+  }
+}
+puts "route: [expr {$diode_count - $partition_diodes}] diodes at the top SRAMs' inputs"
+
 # Each keep-out that holds diodes is made again without their rows, as one
 # or two keep-outs, so that the diodes stand on free sites.
 proc open_diode_rows {} {
@@ -170,7 +228,7 @@ proc open_diode_rows {} {
   }
 }
 open_diode_rows
-puts "route: $diode_count diodes at the partition edges, $keepout_count of them fixed in keep-outs"
+puts "route: $partition_diodes diodes at the partition edges and [expr {$diode_count - $partition_diodes}] at the SRAMs, $keepout_count of them fixed in keep-outs"
 global_connect
 detailed_placement
 check_placement -verbose
