@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 4
 LEVELS = tile_labeler region_extractor
 
-.PHONY: help test ci model-check antenna-report-test function early signoff handoff
+.PHONY: help test ci model-check check-selftests function early signoff handoff
 
 help:
 	@echo "make test      model check, both benches, patch and tile interval at queue depths 4, 8, 16"
@@ -30,9 +30,12 @@ model-check:
 	python3 model/gen_cases.py --out build/cases-check
 	diff -r -q tests/cases build/cases-check
 
-# The strict antenna check's report reader on small hand-written reports
-antenna-report-test:
+# Own checks' readers on small hand-written inputs: the strict antenna
+# check's report reader, and the clock-tree check's flat figures composed
+# from the levels
+check-selftests:
 	python3 tests/antenna/check_report.py
+	python3 tests/clock_tree/check_compose.py
 
 test: model-check bench-tile bench-top bench-units bench-depths
 
@@ -41,7 +44,7 @@ function: $(addprefix function-,$(LEVELS))
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
-ci: model-check antenna-report-test bench-units function early-tile_labeler early-region_extractor flow-ci
+ci: model-check check-selftests bench-units function early-tile_labeler early-region_extractor flow-ci
 
 # Constraints and taps before routing: the placed partition, the synthesized top
 early-tile_labeler: tile-global

@@ -9,6 +9,8 @@ parser.add_argument("--skew-limit", type=float, required=True,
                     help="ns, over the registers of one level or one partition copy")
 parser.add_argument("--flat-skew-limit", type=float, required=True,
                     help="ns, over every register of a clock in the flat design")
+parser.add_argument("--compose-tolerance", type=float, default=0.1,
+                    help="ns, between a flat figure and the same figure composed from the levels")
 parser.add_argument("--report", required=True)
 parser.add_argument("sessions", nargs="+", help="result files of clock_tree.tcl")
 args = parser.parse_args()
@@ -147,6 +149,68 @@ for session in sessions:
             if not any(sink[2] == copy and sink[1] == "register" for sink in session["sinks"]):
                 failures.append(f"{label}: partition copy {copy} has no registers")
 
+# Flat figures composed from the levels
+# A partition copy's registers are clocked at the arrival at its clk pin in
+# the top (the top's session, with the partition's timing view) plus their
+# arrival from the partition's own clk port (the partition's session). The
+# flat design's spread is then the top's own registers and the copies so
+# composed. A flat figure that differs from its composition by more than
+# the tolerance means that the levels' sessions and the flat one do not
+# describe the same tree (a timing view whose clock latency is not the
+# partition's tree, or a copy whose parasitics are not its own).
+compose_rows = []
+by_key = {(session["level"], session["mode"], session["corner"]): session for session in sessions}
+for session in sessions:
+    if session["level"] != "flat":
+        continue
+    label = f"{session['level']} {session['mode']} {session['corner']}"
+    top = by_key.get(("top", session["mode"], session["corner"]))
+    tile = by_key.get(("tile", session["mode"], session["corner"]))
+    if top is None or tile is None:
+        failures.append(f"{label}: no top or partition session of the same mode and corner to compose from")
+        continue
+    copies = session["copies"]
+    tile_clocks = sorted({sink[0] for sink in tile["sinks"] if sink[1] == "register"})
+    for clock in sorted({sink[0] for sink in top["sinks"] if sink[1] == "partition"}):
+        pins = {sink[3].split("/")[0]: (sink[4] + sink[5]) / 2 for sink in top["sinks"]
+                if sink[0] == clock and sink[1] == "partition"}
+        if sorted(pins) != sorted(copies):
+            failures.append(f"{label}: {clock} reaches the clock pins of {', '.join(sorted(pins)) or 'no copy'} "
+                            f"in the top, not of every copy ({', '.join(copies)})")
+            continue
+        tile_clock = clock if clock in tile_clocks else (tile_clocks[0] if len(tile_clocks) == 1 else None)
+        if tile_clock is None:
+            failures.append(f"{label}: no partition clock to match {clock} ({', '.join(tile_clocks) or 'none'})")
+            continue
+        inside = figures([sink for sink in tile["sinks"] if sink[0] == tile_clock and sink[1] == "register"])
+        own = figures([sink for sink in top["sinks"] if sink[0] == clock and sink[1] == "register"])
+        flat_all = figures([sink for sink in session["sinks"] if sink[0] == clock and sink[1] == "register"])
+        if not inside or not own or not flat_all:
+            failures.append(f"{label}: {clock} has no registers at one of the levels or flat")
+            continue
+        low = [own["min"]] + [pins[copy] + inside["min"] for copy in copies]
+        high = [own["max"]] + [pins[copy] + inside["max"] for copy in copies]
+        composed = {"min": min(low), "max": max(high), "skew": max(high) - min(low)}
+        for copy in copies:
+            flat_copy = figures([sink for sink in session["sinks"]
+                                 if sink[0] == clock and sink[1] == "register" and sink[2] == copy])
+            if not flat_copy:
+                continue
+            for side in ("min", "max"):
+                expected = pins[copy] + inside[side]
+                compose_rows.append((session["mode"], session["corner"], clock, copy, side,
+                                     f"{expected:.3f}", f"{flat_copy[side]:.3f}", f"{flat_copy[side] - expected:+.3f}"))
+                if abs(flat_copy[side] - expected) > args.compose_tolerance:
+                    failures.append(f"{label}: {copy}'s {side} register arrival of {clock} is {flat_copy[side]:.3f} ns "
+                                    f"flat against {expected:.3f} ns from the levels (clk pin {pins[copy]:.3f} plus "
+                                    f"{inside[side]:.3f}), more than {args.compose_tolerance:.3f} ns apart")
+        compose_rows.append((session["mode"], session["corner"], clock, "all", "skew",
+                             f"{composed['skew']:.3f}", f"{flat_all['skew']:.3f}",
+                             f"{flat_all['skew'] - composed['skew']:+.3f}"))
+        if abs(flat_all["skew"] - composed["skew"]) > args.compose_tolerance:
+            failures.append(f"{label}: flat skew of {clock} is {flat_all['skew']:.3f} ns against {composed['skew']:.3f} "
+                            f"ns composed from the levels, more than {args.compose_tolerance:.3f} ns apart")
+
 # Report
 heading = ("level", "mode", "corner", "clock", "group", "sinks", "count", "min_ns", "mean_ns", "max_ns",
            "skew_ns", "ocv_skew_ns", "mean_after_top_ns")
@@ -161,6 +225,13 @@ with open(args.report, "w") as report:
                  f"{args.flat_skew_limit:.3f} ns over all registers of the flat design.\n\n")
     for row in [heading] + rows:
         report.write("  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip() + "\n")
+    if compose_rows:
+        report.write(f"\nFlat figures against those composed from the levels (tolerance {args.compose_tolerance:.3f} ns)\n\n")
+        compose_heading = ("mode", "corner", "clock", "copy", "figure", "levels_ns", "flat_ns", "difference_ns")
+        compose_widths = [max(len(row[column]) for row in compose_rows + [compose_heading])
+                          for column in range(len(compose_heading))]
+        for row in [compose_heading] + compose_rows:
+            report.write("  ".join(field.ljust(width) for field, width in zip(row, compose_widths)).rstrip() + "\n")
     report.write("\nInputs\n")
     for session in sessions:
         report.write(f"\n{session['level']} {session['mode']} {session['corner']} ({session['path']})\n")
@@ -179,6 +250,10 @@ for level, mode, clock, corner, found, spreads in summary:
     lines.setdefault((level, mode, clock, found["count"]), []).append(part)
 for (level, mode, clock, count), parts in lines.items():
     print(f"clock-tree: {level} {mode} {clock}, {count} registers: " + "; ".join(parts))
+for mode, corner, clock, copy, figure, expected, found, difference in compose_rows:
+    if copy == "all":
+        print(f"clock-tree: flat {mode} {clock} {corner.split('_')[0]}: skew {found} ns, {expected} ns composed "
+              f"from the partition's tree and the arrivals at its clk pins in the top ({difference})")
 print(f"clock-tree: figures in {args.report}")
 
 if failures:
