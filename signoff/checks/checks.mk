@@ -71,7 +71,7 @@ CLOCK_TREE_LIMITS = --skew-limit $(CLOCK_TREE_SKEW_NS) --flat-skew-limit $(CLOCK
 # $(call clock_tree_LEVEL,MODE,CORNER): the session's inputs. The top alone
 # takes the partition's Liberty view of the corner, the flat design every
 # copy's netlist and parasitics.
-clock_tree_tile = CLOCK_TREE_DESIGN=tile_labeler CLOCK_TREE_NETLISTS='$(CLOCK_TREE_TILE_NETLIST)' \
+clock_tree_tile = CLOCK_TREE_DESIGN=tile_labeler CLOCK_TREE_ABSTRACT=1 CLOCK_TREE_NETLISTS='$(CLOCK_TREE_TILE_NETLIST)' \
   CLOCK_TREE_SPEF=$(CLOCK_TREE_TILE_PARASITICS)/$(2).spef CLOCK_TREE_SDC=constraints/tile_labeler.$(1).sdc
 clock_tree_top = CLOCK_TREE_DESIGN=region_extractor CLOCK_TREE_NETLISTS='$(CLOCK_TREE_TOP_NETLIST)' \
   CLOCK_TREE_SPEF=$(CLOCK_TREE_TOP_PARASITICS)/$(2).spef CLOCK_TREE_SDC=constraints/region_extractor.$(1).sdc \

@@ -47,7 +47,14 @@ foreach copy $copies {
 }
 
 # Constraints
+# A partition's session reads its SDC as its timing views were written
+# (CLOCK_TREE_ABSTRACT), without the clock port's driving cell, so that its
+# arrivals are those that the top adds to the arrival at the partition's
+# clk pin.
 set ::clock_tree_built 1
+if {[info exists env(CLOCK_TREE_ABSTRACT)]} {
+  set abstract 1
+}
 foreach sdc $env(CLOCK_TREE_SDC) {
   source $sdc
   puts $result "input\tsdc\t$sdc"
