@@ -513,13 +513,29 @@ clock-tree``):
      - 1.472 / 0.725
 
 Flat, the partitions' registers arrive 0.66 to 0.74 ns before the top's
-mean at the slow corner and 0.28 to 0.34 ns at the fast one, where the
+mean at the slow corner and 0.28 to 0.34 ns at the fast one (2e4ef69), and
+0.57 to 0.81 and 0.23 to 0.40 ns in the clean run of 3fad7ad, where the
 tree stage had balanced the two within 0.1 ns on its estimate: the top's
-tree, as routed, is about 0.5 ns slower than the tree stage planned, and
-that top is not signed off (README, Open items). The bounds of ``make
-clock-tree`` therefore stay the first, loose ones, 1.5 ns within a level or
-a partition copy and 2.5 ns over the flat design; reasoned bounds wait for
-a top whose routed tree matches its plan.
+tree, as routed, is about 0.5 ns slower than the tree stage planned (README,
+Open items). The bounds of ``make clock-tree`` on skew therefore stay the
+first, loose ones, 1.5 ns within a level or a partition copy and 2.5 ns over
+the flat design.
+
+The flat figures follow from the levels. A copy's registers are clocked at
+the arrival at its ``clk`` pin in the top plus their arrival from the
+partition's own ``clk`` port, so the flat spread is the union of the top's
+own range and, for each copy, that pin arrival plus the partition's range.
+``make clock-tree`` composes these figures from the top's and the
+partition's sessions and requires the flat ones to agree within 0.1 ns,
+so that a timing view whose clock latency is not the partition's tree is
+caught. The partition's session reads its constraints as its timing views
+are written, without the clock port's driving cell. On the clean run of
+3fad7ad each copy's flat arrivals lie 0.025 to 0.045 ns after the
+composition at the slow corner and 0.004 to 0.017 ns at the fast one; flat
+skew is 1.555 ns against 1.580 ns composed (slow) and 0.792 against
+0.796 ns (fast). With the driving cell left in the partition's session the
+composition came out 0.16 to 0.18 ns late at the slow corner, which is the
+driver's own delay.
 
 At the top the partitions' registers are clocked at the arrival at their
 ``clk`` pin plus the insertion delay of the partition's Liberty view. The

@@ -476,6 +476,28 @@ top, without the partitions.
      - 46,419 (and 15,110 decap)
      - not read
      - SIGNOFF PASS, 29 checks; flat hold +0.002 ns; own check antenna-strict fails (``signoff_clean.rst``)
+   * - 3fad7ad (clean run)
+     - tile_labeler
+     - whole sign-off
+     - +0.260 (recovery; setup +0.458)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 14,831 (and 14,312 decap)
+     - not read
+     - SIGNOFF PASS, final DEF cece2470 again; ``--release`` SIGNOFF PASS, 30 passed (``signoff_clean.rst``)
+   * - 3fad7ad (clean run)
+     - region_extractor
+     - whole sign-off, three closure passes
+     - +0.104
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 46,742 (and 15,095 decap)
+     - not read
+     - SIGNOFF PASS, 29 checks; diodes at the top SRAMs' inputs remove the 251.8 antenna marker; flat hold -0.0005 ns slow, own check flat-timing fails (``signoff_clean.rst``)
 
 Records
 =======
@@ -508,5 +530,5 @@ Pictures
 ========
 
 ``region_extractor_cells.png`` and ``tile_labeler_cells.png`` are the
-final databases of the clean run of 2e4ef69 (``make pictures``). The other
+final databases of the clean run of 3fad7ad (``make pictures``). The other
 pictures come from the earlier runs named in the records that show them.
