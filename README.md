@@ -22,8 +22,8 @@ the memory release withdrew the 1024x64 shape of the original plan
 
 The RTL is frozen at b696bd9 with the outlines of both levels
 (doc/specification.rst, RTL freeze). Flow scripts stand as of 3fad7ad
-(diodes at the top SRAMs' inputs in the route stage). 8f3fff1 and the
-commit after it add the composition of flat clock figures to the own
+(diodes at the top SRAMs' inputs in the route stage). 8f3fff1 and
+fd4c97d add the composition of flat clock figures to the own
 check `clock-tree`; later commits change documents and records only.
 
 **Clean run of 3fad7ad** (`make signoff SIGNOFF_RECORD=--record` on a fresh
