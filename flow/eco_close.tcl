@@ -32,7 +32,8 @@
 #   4. puts a sg13g2_dlygate4sd3_1 ahead of each hold endpoint at the fast
 #      corner under 0.02 ns, and under 0.06 ns on paths from an input port,
 #      where the pin has 1 ns of setup slack at the slow corner to give, with
-#      scan_en and test_mode free, so that shift paths count too;
+#      scan_en and test_mode free, so that shift paths count too; at the top,
+#      at every corner, and under 0.08 ns on paths out of a partition;
 #   5. at the top, puts one behind the input buffer of each input port with
 #      a hold endpoint under 0.16 ns, for the flat run's earlier port
 #      reference.
@@ -384,9 +385,9 @@ close_status "after $resized resized cells"
 # 4. Hold at the fast corner
 # Endpoints from the report's text: get_property on these path ends
 # crashed OpenROAD (signal 11 in Properties::getProperty) after insertions.
-proc hold_endpoints {limit args} {
+proc hold_endpoints {corner limit count args} {
   sta::redirect_string_begin
-  report_checks -path_delay min -corner fast -slack_max $limit -group_path_count 200 -endpoint_path_count 1 \
+  report_checks -path_delay min -corner $corner -slack_max $limit -group_path_count $count -endpoint_path_count 1 \
     -format end {*}$args
   set text [sta::redirect_string_end]
   set found {}
@@ -406,12 +407,53 @@ proc hold_endpoints {limit args} {
 # the functional mode alone does not see.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set hold_pins [dict merge [hold_endpoints 0.02] [hold_endpoints 0.06 -from [all_inputs]]]
+#
+# At the top (CLOSE_VIEWS set) hold is judged at every corner, and paths that
+# leave a partition get 0.06 ns more margin. The clean run of 3fad7ad signed
+# off the top with hold +0.025 ns at the slow corner on
+# u_tile_nw/u_pixbuf/px_ready -> u_pix_in/tile_ready[0], while flat timing of
+# the same database read -0.0005 ns there: the partition's registers see a
+# clock 0.7 ns earlier than the top's at the slow corner, so paths out of a
+# partition are shortest at the slow corner, which this round did not time,
+# and the partition's timing view reads them 0.025 ns (slow) and 0.008 ns
+# (fast) longer than the flat netlist does (flat-timing, worst hold of each
+# level against flat). 0.08 ns is the usual 0.02 plus more than twice that
+# difference. Inside a level the fast corner stays the one judged: the
+# partition signs off with hold +0.038 ns at its worst corner.
+set hold_corners fast
+set tile_outs {}
+if {[info exists ::env(CLOSE_VIEWS)] && $::env(CLOSE_VIEWS) ne ""} {
+  set hold_corners {fast typical slow}
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tile_labeler"} {
+      lappend blocks [$inst getName]
+    }
+  }
+  if {[llength $blocks] == 0} {
+    error "close: no tile_labeler instance at the top"
+  }
+  set tile_outs [get_pins -of_objects [get_cells $blocks] -filter "direction == output"]
+  puts "close: hold at every corner, 0.08 ns on paths through [llength $tile_outs] outputs of [llength $blocks] partitions"
+}
+set hold_pins {}
+foreach corner $hold_corners {
+  set found [dict merge [hold_endpoints $corner 0.02 200] [hold_endpoints $corner 0.06 200 -from [all_inputs]]]
+  if {[llength $tile_outs] > 0} {
+    set found [dict merge $found [hold_endpoints $corner 0.08 2000 -through $tile_outs]]
+  }
+  dict for {name slack} $found {
+    if {![dict exists $hold_pins $name] || $slack < [lindex [dict get $hold_pins $name] 0]} {
+      dict set hold_pins $name [list $slack $corner]
+    }
+  }
+}
 set gates 0
-dict for {name slack} $hold_pins {
+dict for {name found} $hold_pins {
+  lassign $found slack corner
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq "" || [get_property $pin slack_max] <= 1.0} {
-    puts [format "close: hold %.3f ns at %s left alone: less than 1 ns of setup slack" $slack $name]
+    puts [format "close: hold %.3f ns (%s) at %s left alone: less than 1 ns of setup slack" $slack $corner $name]
     continue
   }
   incr gates
@@ -422,7 +464,7 @@ dict for {name slack} $hold_pins {
   $gate setLocation [expr {$x - [ord::microns_to_dbu 3]}] $y
   $gate setPlacementStatus PLACED
   dict set changed_cells [$gate getName] 1
-  puts [format "close: delay gate %s ahead of %s (hold %.3f ns at the fast corner)" [$gate getName] $name $slack]
+  puts [format "close: delay gate %s ahead of %s (hold %.3f ns at the %s corner)" [$gate getName] $name $slack $corner]
 }
 
 # 5. Input ports of a level that holds partitions (CLOSE_VIEWS set)
