@@ -517,9 +517,8 @@ mean at the slow corner and 0.28 to 0.34 ns at the fast one (2e4ef69), and
 0.57 to 0.81 and 0.23 to 0.40 ns in the clean run of 3fad7ad, where the
 tree stage had balanced the two within 0.1 ns on its estimate: the top's
 tree, as routed, is about 0.5 ns slower than the tree stage planned (README,
-Open items). The bounds of ``make clock-tree`` on skew therefore stay the
-first, loose ones, 1.5 ns within a level or a partition copy and 2.5 ns over
-the flat design.
+Open items). The bounds that ``make clock-tree`` sets on skew are derived
+below (Skew bounds).
 
 The flat figures follow from the levels. A copy's registers are clocked at
 the arrival at its ``clk`` pin in the top plus their arrival from the
@@ -548,6 +547,48 @@ means at most 0.3 ns apart on the tree stage's estimate. The top's clock
 nets are routed on Metal4 and Metal5, and the tree stage estimates their
 wires with those layers' resistance (2e4ef69); as measured above, the routed
 tree does not keep that estimate.
+
+Skew bounds
+^^^^^^^^^^^
+
+Each bound follows from the tree's structure and is set a little above what
+that structure gives, so that a tree that gets worse fails ``make
+clock-tree`` (the check first held loose bounds of 1.5 ns within a level
+and 2.5 ns flat). Stage delays are those of the
+partition's tree: 2.1 ns over five or six sg13g2_buf_16 stages and the pin's
+wire is about 0.35 ns a stage at the slow corner, 0.15 ns at the fast one.
+
+* Partition, 0.8 ns. The gated branches carry the clock gate and one more
+  leaf stage than the free ones, and the tree builder balances them only
+  roughly, so the spread is about those two stages, 0.7 ns at the slow
+  corner; 0.1 ns is left for the wire of a leaf. Measured 0.676 to 0.681 ns
+  (slow) and 0.394 to 0.400 ns (fast) in the clean runs of 2e4ef69, 4acb01b
+  and 3fad7ad. The same bound holds for each partition copy in the flat
+  design, whose tree is the partition's own.
+* The top's own registers, 1.0 ns. The tree stage leaves the same two-stage
+  residue (0.533 ns at the slow corner on its estimate in the 3fad7ad run),
+  and the routed tree adds the detours of clock nets round the partitions,
+  which the tree stage does not see: 0.32 to 0.38 ns between the tree stage
+  and sign-off in the 4acb01b and 3fad7ad runs. Measured 0.861 ns (2e4ef69)
+  and 0.908 ns (3fad7ad) at the slow corner; ``pclk`` 0.21 ns.
+* Flat, 1.7 ns. The flat spread runs from the earliest partition register
+  to the latest top register: the partition's early half-spread (about
+  0.3 ns below its mean), the offset between the partitions' mean and the
+  top's (at most 0.3 ns as the tree stage plans the balance), and the top's
+  late half-spread (about 0.5 ns). As planned that is 1.1 ns. As routed the
+  offset is 0.57 to 0.81 ns at the slow corner (3fad7ad), which gives the
+  measured 1.472 ns (2e4ef69) and 1.555 ns (3fad7ad); the bound allows an
+  offset of up to 0.9 ns. The flat figure therefore misses the planned
+  1.1 ns by about 0.45 ns.
+
+Skew costs timing only where it lies across a path. The offset between
+the partitions' registers and the top's is where it costs hold: a path out
+of a partition is launched up to 0.8 ns before its top register captures
+(slow corner), and the flat hold miss of the 3fad7ad run was such a path.
+The top's closure passes give paths out of a partition 0.08 ns of hold
+margin at every corner for that reason (from b077fee); bringing the offset
+itself down needs the top's tree balanced on routed parasitics, which is
+not built (README, Open items).
 
 Test
 ====

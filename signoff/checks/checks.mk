@@ -52,9 +52,12 @@ outlines:
 # Clock insertion delay and skew of each level alone and of the flat design,
 # one level, mode and corner a session
 .PHONY: clock-tree fault-clock-tree
-# Placeholder limits, until the specification gives its own
-CLOCK_TREE_SKEW_NS ?= 1.5
-CLOCK_TREE_FLAT_SKEW_NS ?= 2.5
+# Skew bounds of the block implementation specification (Clock trees, Skew
+# bounds): the partition and each partition copy, the top's own registers,
+# and every register of a clock in the flat design
+CLOCK_TREE_PARTITION_SKEW_NS ?= 0.8
+CLOCK_TREE_SKEW_NS ?= 1.0
+CLOCK_TREE_FLAT_SKEW_NS ?= 1.7
 CLOCK_TREE_OUT ?= $(CHECKS_OUT)/clock_tree
 CLOCK_TREE_LEVELS ?= tile top flat
 CLOCK_TREE_MODES ?= func shift
@@ -66,7 +69,8 @@ CLOCK_TREE_TILE_PARASITICS ?= $(CHECKS_TILE_FULL)/parasitics
 CLOCK_TREE_TILE_VIEWS ?= build/tile_labeler/close/views
 CLOCK_TREE_RESULTS := $(foreach level,$(CLOCK_TREE_LEVELS),$(foreach mode,$(CLOCK_TREE_MODES),\
   $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_OUT)/$(level).$(mode).$(corner).tsv)))
-CLOCK_TREE_LIMITS = --skew-limit $(CLOCK_TREE_SKEW_NS) --flat-skew-limit $(CLOCK_TREE_FLAT_SKEW_NS)
+CLOCK_TREE_LIMITS = --partition-skew-limit $(CLOCK_TREE_PARTITION_SKEW_NS) --skew-limit $(CLOCK_TREE_SKEW_NS) \
+  --flat-skew-limit $(CLOCK_TREE_FLAT_SKEW_NS)
 
 # $(call clock_tree_LEVEL,MODE,CORNER): the session's inputs. The top alone
 # takes the partition's Liberty view of the corner, the flat design every

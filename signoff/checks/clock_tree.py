@@ -7,6 +7,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--skew-limit", type=float, required=True,
                     help="ns, over the registers of one level or one partition copy")
+parser.add_argument("--partition-skew-limit", type=float, default=None,
+                    help="ns, over the partition's registers and each partition copy's (default: --skew-limit)")
 parser.add_argument("--flat-skew-limit", type=float, required=True,
                     help="ns, over every register of a clock in the flat design")
 parser.add_argument("--compose-tolerance", type=float, default=0.1,
@@ -14,6 +16,8 @@ parser.add_argument("--compose-tolerance", type=float, default=0.1,
 parser.add_argument("--report", required=True)
 parser.add_argument("sessions", nargs="+", help="result files of clock_tree.tcl")
 args = parser.parse_args()
+if args.partition_skew_limit is None:
+    args.partition_skew_limit = args.skew_limit
 
 failures = []
 
@@ -133,7 +137,12 @@ for session in sessions:
                              text(found["skew"]), text(found["ocv_skew"]), text(after_own)))
                 if sink_kind != "register":
                     continue
-                limit = args.flat_skew_limit if group == "all" else args.skew_limit
+                if group == "all":
+                    limit = args.flat_skew_limit
+                elif group in copies or session["level"] == "tile":
+                    limit = args.partition_skew_limit
+                else:
+                    limit = args.skew_limit
                 if found["skew"] > limit:
                     over = "all registers" if group == "all" else f"the {group} registers"
                     failures.append(f"{label}: skew of {clock} over {over} is {found['skew']:.3f} ns, "
@@ -221,7 +230,8 @@ with open(args.report, "w") as report:
                  "source edge. skew_ns is the spread of those arrivals, ocv_skew_ns the latest late latency less the\n"
                  "earliest early one, with the constraints' derates. mean_after_top_ns is a partition copy's mean\n"
                  "register arrival less the mean over the top's own registers.\n")
-    report.write(f"Skew limits: {args.skew_limit:.3f} ns over a level or a partition copy, "
+    report.write(f"Skew limits: {args.partition_skew_limit:.3f} ns over the partition or a partition copy, "
+                 f"{args.skew_limit:.3f} ns over the top's own registers, "
                  f"{args.flat_skew_limit:.3f} ns over all registers of the flat design.\n\n")
     for row in [heading] + rows:
         report.write("  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip() + "\n")

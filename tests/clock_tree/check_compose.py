@@ -6,7 +6,9 @@ registers arrive at 3.0 to 3.6 ns and whose two partition copies' clk pins
 arrive at 2.0 and 2.1 ns, and a flat session of the same. The check must
 pass when the flat arrivals are the composed ones, and fail when a copy's
 flat arrivals lie 0.3 ns away from them (as when a timing view's clock
-latency is not the partition's tree).
+latency is not the partition's tree). With skew limits just above the
+figures (partition 0.5 ns, top 0.6 ns, flat 0.6 ns) it must pass, and fail
+when the partition's limit or the top's is set just below its figure.
 """
 
 import pathlib
@@ -39,13 +41,15 @@ def sessions(shift):
     return {"tile": session("tile", tile), "top": session("top", top), "flat": flat_text}
 
 
-def run(folder, shift):
+def run(folder, shift, limits=(5, 5, 5)):
     paths = []
     for level, text in sessions(shift).items():
         path = folder / f"{level}.func.{CORNER}.tsv"
         path.write_text(text)
         paths.append(str(path))
-    return subprocess.run([sys.executable, str(CHECK), "--skew-limit", "5", "--flat-skew-limit", "5",
+    partition, top, flat = (str(limit) for limit in limits)
+    return subprocess.run([sys.executable, str(CHECK), "--partition-skew-limit", partition, "--skew-limit", top,
+                           "--flat-skew-limit", flat,
                            "--report", str(folder / "clock_tree.rpt")] + paths,
                           capture_output=True, text=True, check=False)
 
@@ -54,16 +58,22 @@ def main():
     failures = 0
     with tempfile.TemporaryDirectory() as folder:
         folder = pathlib.Path(folder)
-        for name, shift, wanted in (("flat as composed", 0.0, 0), ("copy u_b 0.3 ns late flat", 0.3, 1)):
-            result = run(folder, shift)
+        cases = (("flat as composed", 0.0, (5, 5, 5), None),
+                 ("copy u_b 0.3 ns late flat", 0.3, (5, 5, 5), "from the levels"),
+                 ("skews within limits just above them", 0.0, (0.51, 0.61, 0.61), None),
+                 ("partition skew 0.5 ns over a 0.49 ns limit", 0.0, (0.49, 0.61, 0.61), "over the limit of 0.490"),
+                 ("top skew 0.6 ns over a 0.59 ns limit", 0.0, (0.51, 0.59, 0.61), "over the limit of 0.590"),
+                 ("flat skew 0.6 ns over a 0.59 ns limit", 0.0, (0.51, 0.61, 0.59), "all registers"))
+        for name, shift, limits, says in cases:
+            result = run(folder, shift, limits)
             verdict = "pass" if result.returncode == 0 else "fail"
-            good = (result.returncode == 0) == (wanted == 0)
-            if wanted and "composed from the levels" not in result.stdout and "from the levels" not in result.stdout:
+            good = (result.returncode == 0) == (says is None)
+            if says and says not in result.stdout:
                 good = False
             last = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else result.stderr.strip()
             print(f"{'ok ' if good else 'BAD'}  {name}: {verdict}: {last}")
             failures += not good
-    print(f"clock-tree composition self-test: {2 - failures} of 2 cases as wanted")
+    print(f"clock-tree self-test: {len(cases) - failures} of {len(cases)} cases as wanted")
     return 1 if failures else 0
 
 
