@@ -569,15 +569,17 @@ wire is about 0.35 ns a stage at the slow corner, 0.15 ns at the fast one.
   residue (0.533 ns at the slow corner on its estimate in the 3fad7ad run),
   and the routed tree adds the detours of clock nets round the partitions,
   which the tree stage does not see: 0.32 to 0.38 ns between the tree stage
-  and sign-off in the 4acb01b and 3fad7ad runs. Measured 0.861 ns (2e4ef69)
-  and 0.908 ns (3fad7ad) at the slow corner; ``pclk`` 0.21 ns.
+  and sign-off in the 4acb01b and 3fad7ad runs. Measured 0.861 ns (2e4ef69),
+  0.908 ns (3fad7ad) and 0.860 ns (b077fee) at the slow corner; ``pclk``
+  0.19 to 0.21 ns.
 * Flat, 1.7 ns. The flat spread runs from the earliest partition register
   to the latest top register: the partition's early half-spread (about
   0.3 ns below its mean), the offset between the partitions' mean and the
   top's (at most 0.3 ns as the tree stage plans the balance), and the top's
   late half-spread (about 0.5 ns). As planned that is 1.1 ns. As routed the
   offset is 0.57 to 0.81 ns at the slow corner (3fad7ad), which gives the
-  measured 1.472 ns (2e4ef69) and 1.555 ns (3fad7ad); the bound allows an
+  measured 1.472 ns (2e4ef69), 1.555 ns (3fad7ad) and 1.519 ns
+  (b077fee); the bound allows an
   offset of up to 0.9 ns. The flat figure therefore misses the planned
   1.1 ns by about 0.45 ns.
 
@@ -586,7 +588,8 @@ the partitions' registers and the top's is where it costs hold: a path out
 of a partition is launched up to 0.8 ns before its top register captures
 (slow corner), and the flat hold miss of the 3fad7ad run was such a path.
 The top's closure passes give paths out of a partition 0.08 ns of hold
-margin at every corner for that reason (from b077fee); bringing the offset
+margin at every corner for that reason (from b077fee; flat hold +0.080 ns
+at the slow corner and +0.015 ns at the fast one in its clean run); bringing the offset
 itself down needs the top's tree balanced on routed parasitics, which is
 not built (README, Open items).
 

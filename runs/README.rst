@@ -498,6 +498,28 @@ top, without the partitions.
      - 46,742 (and 15,095 decap)
      - not read
      - SIGNOFF PASS, 29 checks; diodes at the top SRAMs' inputs remove the 251.8 antenna marker; flat hold -0.0005 ns slow, own check flat-timing fails (``signoff_clean.rst``)
+   * - b077fee (clean run)
+     - tile_labeler
+     - whole sign-off
+     - +0.260 (recovery; setup +0.458)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 14,831 (and 14,312 decap)
+     - not read
+     - SIGNOFF PASS, final DEF cece2470 again; ``--release`` SIGNOFF PASS, 30 passed (``signoff_clean.rst``)
+   * - b077fee (clean run)
+     - region_extractor
+     - whole sign-off, three closure passes with hold at every corner and 0.08 ns on paths out of a partition
+     - +0.082
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 47,028 (and 14,117 decap)
+     - not read
+     - SIGNOFF PASS, 29 checks; flat hold +0.080 ns slow, +0.015 ns fast, every own check passes; ``--release`` SIGNOFF PASS, 31 passed; release 1.0 (``signoff_clean.rst``)
 
 Records
 =======
@@ -530,5 +552,5 @@ Pictures
 ========
 
 ``region_extractor_cells.png`` and ``tile_labeler_cells.png`` are the
-final databases of the clean run of 3fad7ad (``make pictures``). The other
+final databases of the clean run of b077fee (``make pictures``). The other
 pictures come from the earlier runs named in the records that show them.

@@ -590,3 +590,143 @@ SIGNOFF PASS, 30 passed (19:05 to 19:13 UTC; lock and record pass). The
 top's release run and ``make handoff`` were not run on this run, since
 release 1.0 waits on ``flat-timing``. The top's rows of
 ``runs/signoff.csv`` come from this run (``--record`` in the clone).
+
+Clean run of b077fee
+====================
+
+b077fee changes the top's closure passes only (``flow/eco_close.tcl``): at
+the top, hold is judged at the slow and typical corners as well as the fast
+one, and an endpoint on a path out of a partition gets a delay gate under
+0.08 ns of hold slack instead of 0.02 ns (where it has 1 ns of setup slack).
+The clean run of 3fad7ad had failed ``flat-timing`` by 0.0005 ns at the slow
+corner on such a path, which the passes did not time at that corner.
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone with an empty
+``build/`` (15 cores, 8 threads a session, no step by hand). Stage wall
+times (``build/stage_times.txt``)::
+
+   21:27:12 make signoff started at b077fee
+   partition: 3_global 21 s, 3_place 20 s, 4_cts 31 s, 5_route 760 s,
+              close/5_close1 381 s, close/5_close2 222 s, 6_final 14 s, views 7 + 5 + 5 s
+   21:52:14 partition views written (25 minutes from the start)
+   about 22:26 partition sign-off ended (SIGNOFF PASS)
+   top:       3_global 68 s, 3_place 67 s, 4_cts 197 s, 5_route 2,039 s,
+              close/5_close1 4,788 s, close2/5_close2 4,953 s,
+              close3/5_close3 2,199 s, final/6_final 78 s
+   01:53:19 top final database written (GDS after it)
+   about 02:30 top sign-off ended (drc 2,092 s, lvs 973 s, mutants 836 s)
+   02:48:22 make signoff ended, status 0 (5 h 21 min from the start)
+
+(``make handoff`` ran in the clone beside the own checks from 02:00:52; its
+three top view sessions appear in the same ``stage_times.txt``.)
+
+Determinism: the partition's final DEF is cece2470 again (md5, the sixth
+clean run to give it), and the top's ``3_place.odb``, ``4_cts.odb`` and
+``5_route.odb`` are byte-identical to those of the clean run of 3fad7ad
+(md5 adeb5c3b, 50d2aafa and 63a1ca0f). The route took 2,039 s against
+2,511 s for the same result. The two runs part at the first closure pass,
+the stage that b077fee changes.
+
+Closure passes::
+
+   close: 5_close1 before, setup -1.314 ns slow (typical 1.524, fast 2.105), hold -0.294 ns fast (slow -0.253), 23 slew, 7 capacitance violations
+   close: hold at every corner, 0.08 ns on paths through 1000 outputs of 4 partitions
+   close: 5_close1 after 473 delay gates, setup 0.060 ns slow (typical 1.524, fast 2.105), hold -0.164 ns fast (slow -0.018), 0 slew, 0 capacitance violations
+   close: 1462 cells changed, 2533 nets rerouted
+   close: 5_close2 before, setup 0.151 ns slow (typical 1.540, fast 2.124), hold -0.084 ns fast (slow 0.110), 0 slew, 0 capacitance violations
+   close: 5_close2 after 112 delay gates, setup 0.151 ns slow (typical 1.540, fast 2.124), hold -0.000 ns fast (slow 0.153), 0 slew, 0 capacitance violations
+   close: 633 cells changed, 1122 nets rerouted
+   close: 5_close3 before, setup 0.035 ns slow (typical 1.555, fast 2.126), hold -0.036 ns fast (slow 0.158), 0 slew, 0 capacitance violations
+   close: 5_close3 after 39 delay gates, setup 0.057 ns slow (typical 1.555, fast 2.126), hold 0.009 ns fast (slow 0.158), 0 slew, 0 capacitance violations
+   close: 127 cells changed, 256 nets rerouted
+
+The first pass put 473 delay gates against 202 in the 3fad7ad run, and its
+legalization shifted neighbours up to 298 um (116 um before); it took
+4,788 s against 3,124 s. The second pass again needed an antenna round
+(23 global-route antenna violations, 4,953 s). The top now places 2,507
+hold gates (2,275 in the 3fad7ad run).
+
+Verdicts::
+
+   SIGNOFF PASS tile_labeler: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS region_extractor: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   figures: ... power_mw=108.59 period_ns=10 setup_slack_ns=0.081618 hold_slack_ns=0.015079 timed_endpoints=56884
+   setup/func/slow_1p08V_125C 0.081618 ns, u_union_find/u_xbar/req_b[6]$_DFFE_PN0P_/Q to u_union_find/u_uf_bank0/u_macro/A_DIN[13]
+   hold/func/fast_1p32V_m40C 0.015098 ns, u_union_find/in_data[70]$_DFF_PN0_/Q to u_union_find/g_tile[0].u_queue/store[108]$_DFFE_PN0P_/D
+   OWN PASS: scan-tile, xcheck-tile, cell-breakdown, ir-share, outlines, xcheck-top, clock-tree, flat-timing, scan-top, antenna-strict
+
+Flat timing (``flat-timing``; columns flat, top, partition, flat minus the
+worse level, in ns)::
+
+   func   slow_1p08V_125C  setup  all    0.082    0.082   0.260    -0.000
+   func   slow_1p08V_125C  hold   all    0.080    0.158   0.063    0.017
+   func   fast_1p32V_m40C  setup  all    2.305    2.120   2.268    0.184
+   func   fast_1p32V_m40C  hold   all    0.015    0.015   0.038    0.000
+   PASS flat timing: no negative slack in 4 mode and corner sessions
+
+Flat hold is +0.080 ns at the slow corner (-0.0005 ns in the 3fad7ad run)
+and +0.015 ns at the fast one (+0.001 ns), the same as the top's own worst
+fast figure, which is a path inside the top.
+
+Where the 25 ps between the levels comes from, read on the 3fad7ad
+databases (the top's final database with the partition's final views, an
+openroad session in a scratch folder, not committed): on
+``u_tile_nw/px_ready`` into ``u_pix_in/tile_ready[0]`` at the slow corner
+the clock reaches ``u_tile_nw/clk`` at 1.411 ns in both analyses, and the
+partition view's arc from ``clk`` to ``px_ready`` reads 2.614 ns, where
+the flat netlist gives 2.592 ns (2.057 ns of the partition's tree to the
+register, 0.372 ns clock to Q, 0.163 ns for the output buffer). The
+difference lies in the view's arc (0.8% of it), not in the clock arrival.
+
+Clock trees (``make clock-tree`` of the run, with the bounds of b077fee,
+1.5 ns within a level and 2.5 ns flat)::
+
+   clock-tree: tile func clk, 2509 registers: fast 0.716 to 1.114 ns (mean 0.842, skew 0.399); slow 1.598 to 2.274 ns (mean 1.866, skew 0.676)
+   clock-tree: top func clk, 8808 registers: fast 1.634 to 2.147 ns (mean 1.869, skew 0.513); slow 3.730 to 4.591 ns (mean 4.165, skew 0.860)
+   clock-tree: flat func clk, 18844 registers: slow 3.072 to 4.591 ns (mean 3.783, skew 1.519), copies -0.826 to -0.598 from the top; fast 1.339 to 2.147 ns (mean 1.694, skew 0.807), copies -0.403 to -0.248 from the top
+   clock-tree: flat func clk slow: skew 1.519 ns, 1.544 ns composed from the partition's tree and the arrivals at its clk pins in the top (-0.025)
+   PASS clock tree: 12 sessions, worst skew 0.860 ns within a level, 1.519 ns flat
+
+After the run, the reader of 52dc7f3 (the derived bounds: 0.8 ns over the
+partition and each copy, 1.0 ns over the top's own registers, 1.7 ns
+flat) was run on the run's twelve sessions and passes them with the same
+figures.
+
+Cell breakdown (``make cell-breakdown``): the top places 47,028 cells
+without decap (16,396 logic, 9,200 flops, 445 clock gates, 3,040 clock
+tree, 128 balance, 2,507 hold gates, 12,450 repair buffers, 886 ties,
+1,976 diodes) and 14,117 decap cells; the partition 14,831 and 14,312.
+
+Strict antenna check (1,147 s on the merged GDS)::
+
+   Ant.b_Metal3 12, Ant.b_Metal4 16, Ant.b_Metal5 16, Ant.b_TopMetal1 16, Ant.b_TopMetal2 16, (26 other rules) 0
+   Ant.b_Metal4         203.832      200.0      2  1248.205 1104.775
+   Ant.b_Metal3         202.245      200.0      2  982.410 1525.900
+   Ant.b_Metal3         200.538      200.0      2  1424.175 1696.260
+   Ant.b_Metal4         200.219      200.0      2  1969.080 1384.605
+   Ant.b_Metal3         200.042      200.0      8  835.600 734.540
+   antenna-strict: 76 markers in 5 of 31 rules (...), each an Ant.b ratio between 200 and 220, accepted ...
+
+Release runs and hand-off on the b077fee databases
+--------------------------------------------------
+
+In the work tree (at 52dc7f3, with the rows of runs/signoff.csv from this
+run copied in from the clone), with ``build/`` pointing at the clean run's
+build::
+
+   signoff run signoff/tile_labeler.toml --release -j 4       SIGNOFF PASS tile_labeler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   (22:27 to 22:34 UTC)
+   signoff run signoff/region_extractor.toml --release -j 8   SIGNOFF PASS region_extractor: 31 passed; not applicable: frozen, rebuilt, faults
+   (02:31 to 02:49 UTC; lock, record and levels pass)
+
+``make handoff`` in the clone (02:00:52 to 02:04:46 UTC, status 0) built the
+top's views and read back every view of both levels::
+
+   handoff: region_extractor_fast.spef annotates every loaded net (564 drivers without a load)
+   handoff: region_extractor.shift.sdc read on the netlist with parasitics, clocks clk 40.0 ns, pclk 40.0 ns
+   handoff-check: tile_labeler region_extractor read back from build/handoff
+
+``.ci/run`` on a fresh clone of 52dc7f3 with an empty HOME passed in 829 s.
+
+With ``signoff/pending`` empty, both verdicts, every own check and both
+release runs passing on this run, release 1.0 is declared on the commit
+that records it (tag ``v1.0``).
