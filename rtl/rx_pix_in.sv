@@ -1,9 +1,10 @@
 // Pixel input of the region extractor.
 // Beats from the west pins pass a three-entry skid FIFO, so that pix_ready can come from a register,
-// and are then counted 0 to 2047 and routed to the tile that owns them. An early pix_last is followed
-// by zero beats up to beat 2047, and after a patch without pix_last on beat 2047 the input is dropped
-// up to the next pix_last. The pixel bus reaches the west tiles after one register and the east tiles
-// after a second one along the spine.
+// and are then counted 0 to 2047 and routed to the tile that owns them. Each beat carries the core's
+// threshold pair of the edge at which it was accepted at the pins, and a patch is labeled with the
+// pair that its beat 0 carries. An early pix_last is followed by zero beats up to beat 2047, and after
+// a patch without pix_last on beat 2047 the input is dropped up to the next pix_last. The pixel bus
+// reaches the west tiles after one register and the east tiles after a second one along the spine.
 module rx_pix_in (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,9 +40,11 @@ module rx_pix_in (
   logic        in_ready;
   logic [63:0] in_data;
   logic        in_last;
+  logic [7:0]  in_thr_hi;
+  logic [7:0]  in_thr_lo;
   logic        in_accept;
 
-  logic [64:0] fifo_entry [3];
+  logic [80:0] fifo_entry [3];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
   logic [1:0]  fifo_count;
@@ -49,6 +52,8 @@ module rx_pix_in (
   logic        fifo_pop;
   logic [63:0] head_data;
   logic        head_last;
+  logic [7:0]  head_thr_hi;
+  logic [7:0]  head_thr_lo;
   logic        head_valid;
   logic        input_open;
 
@@ -80,18 +85,22 @@ module rx_pix_in (
   logic [7:0]  east_thr_hi;
   logic [7:0]  east_thr_lo;
 
-  // Pin registers
+  // Pin registers, with the core's threshold pair taken at the same edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_ready <= 1'b0;
-      in_data  <= 64'd0;
-      in_last  <= 1'b0;
+      in_valid  <= 1'b0;
+      in_ready  <= 1'b0;
+      in_data   <= 64'd0;
+      in_last   <= 1'b0;
+      in_thr_hi <= 8'd0;
+      in_thr_lo <= 8'd0;
     end else begin
-      in_valid <= pix_valid;
-      in_ready <= pix_ready;
-      in_data  <= pix_data;
-      in_last  <= pix_last;
+      in_valid  <= pix_valid;
+      in_ready  <= pix_ready;
+      in_data   <= pix_data;
+      in_last   <= pix_last;
+      in_thr_hi <= cfg_thr_hi;
+      in_thr_lo <= cfg_thr_lo;
     end
   end
 
@@ -100,15 +109,15 @@ module rx_pix_in (
   // Skid FIFO
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_entry[0] <= 65'd0;
-      fifo_entry[1] <= 65'd0;
-      fifo_entry[2] <= 65'd0;
+      fifo_entry[0] <= 81'd0;
+      fifo_entry[1] <= 81'd0;
+      fifo_entry[2] <= 81'd0;
       fifo_write    <= 2'd0;
       fifo_read     <= 2'd0;
       fifo_count    <= 2'd0;
     end else begin
       if (in_accept) begin
-        fifo_entry[fifo_write] <= {in_last, in_data};
+        fifo_entry[fifo_write] <= {in_thr_lo, in_thr_hi, in_last, in_data};
         fifo_write             <= (fifo_write == 2'd2) ? 2'd0 : fifo_write + 2'd1;
       end
       if (fifo_pop) begin
@@ -122,6 +131,8 @@ module rx_pix_in (
   assign head_valid      = fifo_count != 2'd0;
   assign head_data       = fifo_entry[fifo_read][63:0];
   assign head_last       = fifo_entry[fifo_read][64];
+  assign head_thr_hi     = fifo_entry[fifo_read][72:65];
+  assign head_thr_lo     = fifo_entry[fifo_read][80:73];
 
   // Input closed while padding and while a tile pair start waits
   assign input_open = (mode == MODE_DROP) | ((mode == MODE_RUN) & start_ok);
@@ -261,9 +272,10 @@ module rx_pix_in (
         west_last[{beat[10], beat[3]}]  <= send_tile_last;
         west_data                       <= send_data;
       end
+      // Beat 0 is always sent from the FIFO head: padding never reaches it
       if (send & (beat == 11'd0)) begin
-        west_thr_hi <= cfg_thr_hi;
-        west_thr_lo <= cfg_thr_lo;
+        west_thr_hi <= head_thr_hi;
+        west_thr_lo <= head_thr_lo;
       end
     end
   end
