@@ -551,6 +551,60 @@ def threshold():
     return patches
 
 
+def differs(image, first, second):
+    """Whether a patch labeled from reset gives other output beats at the second pair of thresholds."""
+    return (model.RegionExtractor().run_patch(image, *first).beats()
+            != model.RegionExtractor().run_patch(image, *second).beats())
+
+
+def thresh_held():
+    """Patches 0 to 3 at (20, -20) and patch 4 at (100, -100).
+
+    The testbench writes (100, -100) while the input is held inside patch 3, so the blobs are drawn from
+    -90 to 90, foreground at the first pair and background at the second. Patch 4 also has a few blobs
+    beyond 100.
+    """
+    rng = np.random.default_rng(212)
+    patches = []
+    for n in range(5):
+        canvas = Canvas(rng, 128, 20, -20, amplitude=19)
+        canvas.ranges = [(-90, 90)]
+        for _ in range(30):
+            canvas.blob(int(rng.integers(0, 128)), int(rng.integers(0, 128)), int(rng.integers(2, 14)))
+        canvas.ranges = None
+        if n == 4:
+            canvas.level = 101
+            for _ in range(6):
+                canvas.blob(int(rng.integers(0, 128)), int(rng.integers(0, 128)), int(rng.integers(1, 6)))
+        patches.append(canvas.image)
+    assert differs(patches[3], (20, -20), (100, -100)) and differs(patches[4], (100, -100), (20, -20))
+    return [(good_beats(image), 20, -20) for image in patches[:4]] + [(good_beats(patches[4]), 100, -100)]
+
+
+def thresh_short():
+    """A patch with pix_last on beat 0, a patch at (-1, -100) and a patch at (5, 1).
+
+    The testbench writes (5, 1) while the first patch is padded and the first beats of the second wait.
+    The zero padding is foreground at (-1, -100). The second patch has shapes over a background from -100
+    to -1, which (5, 1) turns into foreground, and the third a background from 1 to 5, which is foreground
+    at (-1, -100).
+    """
+    rng = np.random.default_rng(213)
+    first = Canvas(rng, 128).image
+    held = Canvas(rng, 128)
+    held.image = rng.integers(-100, 0, (128, 128)).astype(np.int16)
+    held.ranges = [(0, 127), (-128, -101)]
+    late = Canvas(rng, 128)
+    late.image = rng.integers(1, 6, (128, 128)).astype(np.int16)
+    late.ranges = [(6, 127), (-128, 0)]
+    for canvas in (held, late):
+        for _ in range(8):
+            canvas.blob(int(rng.integers(0, 128)), int(rng.integers(0, 128)), int(rng.integers(2, 9)))
+    assert differs(held.image, (-1, -100), (5, 1)) and differs(late.image, (5, 1), (-1, -100))
+    short = [(model.patch_words(first)[0], True)]
+    return [(short, -1, -100), (good_beats(held.image), -1, -100), (good_beats(late.image), 5, 1)]
+
+
 def framing():
     rng = np.random.default_rng(205)
     images = [blob_patch(rng, 10).image for _ in range(9)]
@@ -735,6 +789,8 @@ TOP_CASES = {
     "workload": workload,
     "seams": seams,
     "threshold": threshold,
+    "thresh_held": thresh_held,
+    "thresh_short": thresh_short,
     "framing": framing,
     "wrap": wrap,
     "dense": dense,

@@ -23,7 +23,7 @@ BENCH_VERILATOR = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-sty
 BENCH_INTERNAL = -DBENCH_INTERNAL
 
 BENCH_TILE_RUNS = random r2 comb cluster wrap readback throttle reset framing readback_busy
-BENCH_TOP_RUNS = basic workload seams threshold framing wrap backpressure cluster_overflow \
+BENCH_TOP_RUNS = basic workload seams threshold thresh_boundary framing wrap backpressure cluster_overflow \
                  reset_core reset_apb apb throttle
 
 # A run passes when its last line of its own (Verilator's report lines start with "- ") is
@@ -93,6 +93,38 @@ bench-depths:
 bench-depth-runs: $(BENCH_DIR)/tile/tile_labeler_tb $(BENCH_DIR)/top/region_extractor_tb
 	$(call bench_runs,$(BENCH_DIR)/tile/tile_labeler_tb,comb)
 	$(call bench_runs,$(BENCH_DIR)/top/region_extractor_tb,workload workload:comb)
+
+# Schedule figures of the specification (Schedule): patches paced at 2,560 cycles with rec_ready
+# high, and a probe bound into the bench that writes the cycle of each step
+SCHEDULE_CASES = workload dense
+
+$(BENCH_DIR)/schedule/region_extractor_tb: $(BENCH_DIR)/rx_pkg.sv $(BENCH_RTL) tb/region_extractor_tb.sv tb/schedule_probe.sv
+	mkdir -p $(@D)
+	touch $(@D)/build.start
+	$(BENCH_VERILATOR) $(BENCH_INTERNAL) --top-module region_extractor_tb --Mdir $(@D) -o $(@F) \
+	  $(BENCH_DIR)/rx_pkg.sv $(BENCH_RTL) $(BENCH_SRAM) tb/region_extractor_tb.sv tb/schedule_probe.sv \
+	  > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; false)
+	touch -r $(@D)/build.start $@
+
+.PHONY: bench-schedule bench-schedule-runs
+bench-schedule:
+	@status=0; \
+	for depth in 4 16; do \
+	  echo "UF_QUEUE_DEPTH $$depth"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-schedule-runs UF_QUEUE_DEPTH=$$depth || status=1; \
+	done; \
+	exit $$status
+
+bench-schedule-runs: $(BENCH_DIR)/schedule/region_extractor_tb
+	@for case in $(SCHEDULE_CASES); do \
+	  log=$(BENCH_DIR)/schedule/$$case.log; \
+	  $< +test=basic +case=$$case +pace=2560 +period_ns=$(BENCH_PERIOD_NS) \
+	    +events=$(BENCH_DIR)/schedule/$$case.events > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    grep -m 1 'BENCH FAIL' $$log || tail -n 5 $$log; exit 1; \
+	  fi; \
+	done
+	python3 scripts/schedule.py $(foreach case,$(SCHEDULE_CASES),$(BENCH_DIR)/schedule/$(case).events)
 
 # Unit benches of single top units, white-box, each with its own runs. UNIT_RTL can point at
 # another copy of the RTL, for example an older commit's.

@@ -263,9 +263,19 @@ module region_extractor_tb;
   longint stall_cycles = 0;
   longint last_activity = 0;
 
+  // Patches paced every pace_cycles from the first, for the schedule figures (0 for no pacing)
+  int     pace_cycles = 0;
+  longint pace_start = -1;
+
   function automatic bit patch_may_start();
     if (!tx_enable || (tx_patch >= tx_patches) || thresh_request)
       return 1'b0;
+    if (pace_cycles > 0) begin
+      if (pace_start < 0)
+        pace_start = cycle;
+      if (cycle < pace_start + 64'(tx_patch) * pace_cycles)
+        return 1'b0;
+    end
     if (rb_active && (rb_active_bank == tx_patch[0]))
       return 1'b0;
     if (patch_thr[tx_patch] != thresh_shadow) begin
@@ -374,6 +384,7 @@ module region_extractor_tb;
   end
 
   // Record ready
+  bit     rec_held = 1'b0;
   int     rec_hold = 0;
   int     backpressure_at = -1;
   longint backpressure_cycles = 0;
@@ -387,6 +398,8 @@ module region_extractor_tb;
     if (backpressure_cycles > 0) begin
       backpressure_cycles--;
       last_activity = cycle;
+      rec_ready <= 1'b0;
+    end else if (rec_held) begin
       rec_ready <= 1'b0;
     end else if (random_rec_ready) begin
       if (rec_hold == 0)
@@ -678,14 +691,13 @@ module region_extractor_tb;
       fail("the north tiles did not run two patches ahead, so the seam stores were never skewed");
   endtask
 
-  // Seams, then seam_skew from a new core reset, because both cases start at patch 0 and label 1
-  task automatic run_seams();
-    run_case();
+  // Next case of a run from a core reset, because every case starts at patch 0 and label 1
+  task automatic restart_with_case(input string name);
     tx_enable = 1'b0;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    case_name = "seam_skew";
+    case_name = name;
     load_case();
     clear_core_state();
     out_target = out_total;
@@ -697,7 +709,72 @@ module region_extractor_tb;
     apb_lock();
     wait_status(32'h1);
     apb_unlock();
+  endtask
+
+  task automatic run_seams();
+    run_case();
+    restart_with_case("seam_skew");
     run_seam_skew();
+  endtask
+
+  // THRESH written while the input is held inside a patch, with the record channel held too. The
+  // first patch at a new threshold takes the written pair, and the write has to land after beat 0
+  // of the patch before it and ahead of its next beat, so that patch keeps the old pair.
+  task automatic run_thresh_write();
+    int late;
+    int stalled;
+    int taken;
+    late = 1;
+    while ((late < patches) && (patch_thr[late] == patch_thr[0]))
+      late++;
+    if (late == patches) begin
+      fail($sformatf("case %s keeps one threshold, so there is no write to place", case_name));
+      return;
+    end
+
+    // Hold until the input has stalled for 200 cycles inside that patch. Stalls before its beat 0
+    // are not counted, because pix_ready is also low for a while after the reset.
+    rec_held = 1'b1;
+    send_patches(patches);
+    stalled = 0;
+    while ((stalled < 200) && (tx_accepted < patch_first[late])) begin
+      @(posedge clk);
+      if (pix_valid && !pix_ready && (tx_accepted > patch_first[late - 1]))
+        stalled++;
+      else
+        stalled = 0;
+    end
+    taken = tx_accepted;
+
+    if ((taken > patch_first[late - 1]) && (taken < patch_first[late])) begin
+      apb_lock();
+      write_thresh(patch_thr[late]);
+      apb_unlock();
+      $display("THRESH 0x%04h reached the core at cycle %0d, with beats 0 to %0d of patch %0d taken", thresh_shadow,
+               cycle, taken - patch_first[late - 1] - 1, late - 1);
+      if (tx_accepted != taken)
+        fail($sformatf("%0d beats taken while THRESH was on its way to the core", tx_accepted - taken));
+    end else begin
+      fail($sformatf("input held after %0d beats, outside patch %0d (beats %0d to %0d), so the write would not test the patch boundary",
+                     taken, late - 1, patch_first[late - 1], patch_first[late] - 1));
+    end
+
+    rec_held = 1'b0;
+    wait_output(out_total);
+    check_counters();
+  endtask
+
+  task automatic run_thresh_boundary();
+    run_thresh_write();
+    restart_with_case("thresh_short");
+    run_thresh_write();
+  endtask
+
+  // Sign-off allows twelve runs, so threshold goes on with the thresh_boundary cases
+  task automatic run_threshold();
+    run_case();
+    restart_with_case("thresh_held");
+    run_thresh_boundary();
   endtask
 
   task automatic run_backpressure();
@@ -1118,6 +1195,7 @@ module region_extractor_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pace=%d", pace_cycles));
     void'($urandom(seed));
 
     case (test_name)
@@ -1125,6 +1203,7 @@ module region_extractor_tb;
       "workload":         case_name = "workload";
       "seams":            case_name = "seams";
       "threshold":        case_name = "threshold";
+      "thresh_boundary":  case_name = "thresh_held";
       "framing":          case_name = "framing";
       "wrap":             case_name = "wrap";
       "backpressure":     case_name = "dense";
@@ -1162,13 +1241,15 @@ module region_extractor_tb;
     out_target = out_total;
 
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "seams":        run_seams();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "apb":          run_apb();
-      default:        run_case();
+      "workload":        run_workload();
+      "backpressure":    run_backpressure();
+      "seams":           run_seams();
+      "threshold":       run_threshold();
+      "thresh_boundary": run_thresh_boundary();
+      "reset_core":      run_reset_core();
+      "reset_apb":       run_reset_apb();
+      "apb":             run_apb();
+      default:           run_case();
     endcase
 
     traffic_done = 1'b1;
