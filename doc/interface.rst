@@ -354,8 +354,18 @@ specification, and the beats may come at any rate. ``pix_ready`` is low:
 * during a core reset and until the union-find sweep and the first
   configuration fetch after it have finished
 * while ``rx_pix_in`` pads a short patch
-* before beat 0 of a patch until NW and NE both report ``px_ready``, and
-  before beat 1,024 until SW and SE do, and while the patch queue is full
+* before beat 0 of a patch until NW and NE both report ``px_ready`` and the
+  patch queue has room, and before beat 1,024 until SW and SE do
+
+Three beats sit in a skid FIFO behind the pins, and the conditions above hold
+the beat at its head, so up to three beats are taken after they apply: the
+next patch's first beats after an early ``pix_last``, beats 0 to 2 before the
+north tiles' check and beats 1,024 to 1,026 before the south tiles'.
+``pix_ready`` therefore falls at beat 3 or 1,027. At full rate it is low for
+about four cycles at beat 3 of every patch, while the patch queue is checked
+after the previous patch's last beat. No beat is lost or reordered, and a
+patch is labeled with the thresholds of the edge that accepted its beat 0 at
+the pins (Where requests meet).
 
 A tile reaches its partition as 512 words on ``px_*`` with no back-pressure.
 The top starts a tile only while the partition's ``px_ready`` is high, which
@@ -534,15 +544,15 @@ the trailer alone. ``patch`` is the number of the patch since the core reset,
    * - [6:0]
      - xmin
 
-Record fields are in patch coordinates, where x is the tile column plus
-64(*t* mod 2) and y the tile row plus 64(*t*/2). A defect is a set of labels
-joined by local merges and seam pairs. Its root is its smallest global index
-{tile, label}, and its record index is the rank of its root among the patch's
-roots in increasing order. Roots of rank 63 and above all go to record 63, so
-record 63 then holds their sums and the union of their boxes, and the patch is
-an overflow patch. If any tile of the patch is a cluster tile, the whole patch
-goes into record 0 with the cluster flag and a count of 1, and the overflow
-flag is not set.
+Record fields are in patch coordinates, where x is the tile column plus 64(*t*
+mod 2) and y the tile row plus 64(*t*/2). A defect is a set of labels joined
+by local merges and seam pairs. Its root is its smallest global index {tile,
+label}, and its record index is the rank of its root among the patch's roots
+in increasing order. With more than 64 roots, those of rank 63 and above all
+go to record 63, so record 63 then holds their sums and the union of their
+boxes, and the patch is an overflow patch. If any tile of the patch is a
+cluster tile, the whole patch goes into record 0 with the cluster flag and a
+count of 1, and the overflow flag is not set.
 
 .. list-table:: Trailer beat 0
    :header-rows: 1
@@ -573,7 +583,9 @@ Framing
 
 Beats are counted from 0 to 2,047 in every patch. An early ``pix_last`` on
 beat *k* < 2,047 ends the patch's input. The block pads beats *k* + 1 to 2,047
-with zero pixels, holds ``pix_ready`` low meanwhile and flags the patch short.
+with zero pixels and flags the patch short. Up to three beats of the next
+patch are taken into the skid FIFO right after the early ``pix_last``, and
+``pix_ready`` then stays low until the padding is done.
 If beat 2,047 comes without ``pix_last``, the patch ends there and is flagged
 long, and the beats that follow, up to and including the next ``pix_last``,
 are accepted and discarded. Each short or long patch adds one to
@@ -588,7 +600,8 @@ Registers are 32 bits at word addresses, and ``apb_paddr[1:0]`` is ignored.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers, so no
 path runs from an APB input to an APB output. PREADY may be low for wait
 states. A write to a read-only register is ignored without an error, and a
-read of SNAP returns 0.
+read of SNAP returns 0. Bits that the table does not list read 0, and writes
+to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -620,8 +633,9 @@ read of SNAP returns 0.
      - STATUS
      - RO
      - live
-     - [0] core in reset, as seen on ``pclk``. [1] a THRESH write is still on
-       its way to the core
+     - [0] core in reset, as seen on ``pclk``. [1] a threshold pair is on its
+       way to the core: a THRESH write, the resend after an APB reset or the
+       fetch after a core reset
    * - 0x010
      - CNT_PATCHES
      - RO
@@ -657,7 +671,8 @@ read of SNAP returns 0.
      - RO
      - 0
      - snapshot of [3:0] tile busy, [7:4] tile waiting for a label, [11:8]
-       tile framing error seen since the core reset
+       tile framing error seen since the core reset, with bit *t* of each
+       field for tile *t* (0 NW, 1 NE, 2 SW, 3 SE)
    * - 0x030
      - RB_ADDR
      - RW
@@ -673,7 +688,9 @@ read of SNAP returns 0.
      - RB_DATA_HI
      - RO
      - 0
-     - bits [63:32] of the last read-back
+     - bits [63:32] of the last read-back. After an RB_DATA_LO read that ends
+       with PSLVERR, RB_DATA_HI is undefined until the next read-back
+       completes
    * - other
      -
      -
@@ -681,7 +698,11 @@ read of SNAP returns 0.
      - a read returns 0 with PSLVERR, a write is ignored with PSLVERR
 
 The counters are 32-bit core counters that wrap, are cleared by the core reset
-and never by a snapshot. SNAP and RB_DATA_LO are the core resources. The other
+and never by a snapshot. A patch (CNT_PATCHES) and a framing error
+(CNT_FRAMING) are counted when the patch's beat 2,047, received or padded,
+leaves the input stage, a record (CNT_RECORDS) when its last beat enters the
+two-beat output stage, and a cluster or overflow patch when its trailer's
+first beat does. SNAP and RB_DATA_LO are the core resources. The other
 registers live on ``pclk`` and are served whatever the core is doing.
 
 Where requests meet
@@ -715,7 +736,8 @@ Where requests meet
        Otherwise labeling waits (``st_alloc_wait``) until ``fl_release``.
    * - THRESH writes against the patch boundary
      - The thresholds in the core's copy when the first beat of a patch is
-       accepted apply to all four tiles of that patch. A write that reaches
+       accepted at the pins apply to all four tiles of that patch, however
+       long the beat then waits in the skid FIFO. A write that reaches
        the core later applies from the next patch. STATUS[1] is 0 once a write
        has reached the core.
    * - a snapshot against counter increments
@@ -727,8 +749,9 @@ Where requests meet
        released and the union-find ports are held, and then ``pix_ready``
        falls. Nothing is dropped and the order is kept.
    * - APB access to a core resource during a core reset
-     - SNAP and RB_DATA_LO end with PSLVERR (read data 0) if STATUS[0] is 1 at
-       the access, or if a core reset starts while they are pending.
+     - A SNAP write or an RB_DATA_LO read ends with PSLVERR (read data 0) if
+       STATUS[0] is 1 at the access, or if a core reset starts while it is
+       pending. A SNAP read and an RB_DATA_LO write never do.
 
 Resets at the ports
 ===================
@@ -736,7 +759,9 @@ Resets at the ports
 No port accepts a transfer while the logic behind it is in reset.
 ``pix_ready``, ``rec_valid`` and every partition output valid are low during
 a core reset, and ``apb_pready`` is low during an APB reset, so an APB
-transfer started then waits and completes after it. Each reset is released
+transfer started then waits and completes after it. A transfer in progress
+when ``prst_n`` falls also waits, and completes after the release on the reset
+registers. Each reset is released
 through a synchronizer, so the block reacts a few cycles after the pin rises. Outside test mode each
 reset pin must stay low for at least four ``pclk`` cycles (80 ns), so that both
 domains see it.
@@ -750,5 +775,5 @@ and one that starts after it completes normally, however soon.
 After ``prst_n`` rises, the APB registers hold their reset values and the
 first access completes normally. The APB slave leaves reset at the second
 rising edge of ``pclk`` after ``prst_n`` rises, so a register read that
-waits across the release sees PREADY high at the fourth edge. The core takes
-the reset thresholds from the next patch boundary.
+waits across the release sees PREADY high at the fourth edge. The resend of
+the reset thresholds follows the THRESH rule of Where requests meet.

@@ -96,8 +96,15 @@ Schedule
 ========
 
 The table gives the steady state in cycles from the first beat of patch N,
-with one patch every 2,560 cycles and 64 labels per tile. The testbench cycle
-figures are compared with it.
+with one patch every 2,560 cycles. The rows up to the south tiles' labeling
+follow from one beat a cycle and two cycles a block. The later rows are the
+block's own figures from ``make bench-schedule``, which paces the workload
+case (48 to 64 labels a tile) at 2,560 cycles with ``rec_ready`` high, at
+UF_QUEUE_DEPTH 4 and 16, and takes the cycle of each step from patch 2 on.
+Every figure in the table is an estimate, and no testbench compares it. The
+bound that the testbenches compare is the interval itself: the ``workload``
+run fails when two trailers from the third patch on are more than 2,560
+cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -111,28 +118,36 @@ figures are compared with it.
      - south tiles filled
    * - 1,024 to 3,100
      - north tiles labeled (1,024 blocks at two cycles each), merges into
-       parent bank N mod 2
+       parent bank N mod 2, the first of them at 1,124 to 2,188
    * - 2,048 to 4,130
      - south tiles labeled, merges into the same bank
-   * - up to 4,300
-     - last seam pairs and queued merges applied
-   * - 4,300 to 5,100
+   * - until 4,140 to 4,400
+     - last seam pairs and queued merges applied, and flatten starts
+   * - until 4,600 to 5,070
      - flatten, in which every used label gets its root's defect index
-   * - 5,100 to 5,700
+   * - until 5,440 to 5,900
      - the four tiles flush their records, the reducer folds them into the
        record table and clears each looked-up parent entry
-   * - 5,700 to 5,900
-     - records sent, three beats each, then the trailer
+   * - 5,460 to 5,930
+     - records sent, three beats each, from 20 cycles after the last flush
+       beat, then the trailer
    * - 6,144
      - the north tiles of patch N+2 start merging into the same bank
+
+With more labels the later rows move out. In the dense case (about 100
+labels a tile) the flush runs to 6,190 to 6,600, and the trailer's last beat
+is taken at 6,320 to 6,750.
 
 A tile is flushed while the same partition labels the next tile, which is why
 the feature table is shared by two tiles through the circular label
 allocator. The parent banks set the limit. Each bank serves every other
-patch and is busy for about 4,700 cycles per patch (from the first merges at
-cycle 1,024 to the last clear at 5,700), so the two banks taking turns could
-accept a patch every 4,700 / 2 = 2,350 cycles. The sustained interval of
-2,560 cycles therefore has (2,560 - 2,350) / 2,560 = 8% of margin. The labeler is not the
+patch and is busy from the first merges at cycle 1,024 to the last clear, at
+5,900 at most in the workload case, so the two banks taking turns could
+accept a patch every (5,900 - 1,024) / 2 = 2,440 cycles. The sustained
+interval of 2,560 cycles therefore has (2,560 - 2,440) / 2,560 = 5% of
+margin. In the dense case the last clear comes at up to 6,605, after the
+merges of patch N+2 have started at 6,144, and the bank's one port then
+serves the clears and the new merges in turn. The labeler is not the
 limit. It needs 2,048 cycles a tile for its blocks and loses up to 128 more to
 flush reads when every block is foreground (64 records, two cycles each).
 
@@ -307,12 +322,15 @@ Input and framing
 ``rx_pix_in`` counts beats 0 to 2,047 per patch and drives ``px_last`` on
 each tile's own 512th word. It also restores framing. After an early
 ``pix_last`` it pads the rest of the patch with zero pixels while
-``pix_ready`` is low, and when beat 2,047 arrives without ``pix_last`` it
+``pix_ready`` is low (up to three beats of the next patch already wait in the
+skid FIFO), and when beat 2,047 arrives without ``pix_last`` it
 ends the patch there and discards beats up to and including the next
 ``pix_last``. The trailer flags such a patch as short or long, and the
-framing counter counts it once. The thresholds in force when the first beat
-of a patch is accepted travel with the pixel bus and are latched by every
-tile with its first word.
+framing counter counts it once. The pin register takes the core's threshold
+pair with every beat and the skid FIFO carries it beside the beat, so a patch
+gets the pair in force when its first beat was accepted at the pins, however
+long that beat waits. The pair of beat 0 travels with the pixel bus and is
+latched by every tile with its first word.
 
 Seams
 -----
@@ -443,7 +461,8 @@ rises.
      - The APB registers and the snapshot registers are reset and PREADY is
        low during the reset. The core keeps running. Its configuration copy
        keeps its value until the resend after the reset, and the reset
-       values apply from the next patch boundary after that.
+       values apply from the first patch whose beat 0 is accepted after the
+       resend has reached the core.
 
 Clock trees
 -----------
