@@ -1105,10 +1105,12 @@ stay.
 RTL freeze
 ==========
 
-The RTL is frozen at b696bd9, the last change to ``rtl/``, which fixed the
-reset crossings found by the second review of the plan. Every later RTL change
-needs a reason from a report, a review or a failing test, and is named in the
-run table with that reason.
+The RTL was frozen at b696bd9, which fixed the reset crossings found by the
+second review of the plan. Every later RTL change needs a reason from a
+report, a review or a failing test, and is named in the run table with that
+reason. One has followed: b961aef, in ``rx_pix_in``, takes a patch's
+threshold pair at the edge that accepted its beat 0, with the top testbench
+run ``thresh_boundary`` failing before it.
 
 The outlines are fixed with it. The partition is sized at 52% utilization of
 its synthesized cells and SRAMs (52.4% at the floorplan), and the top keeps

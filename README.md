@@ -20,12 +20,25 @@ the memory release withdrew the 1024x64 shape of the original plan
 
 ## Status
 
-The RTL is frozen at b696bd9 with the outlines of both levels
-(doc/specification.rst, RTL freeze). Flow scripts stand as of b077fee (the
-top's closure passes judge hold at every corner, with 0.08 ns of margin on
-paths out of a partition). 52dc7f3 sets the own check `clock-tree`'s skew
-bounds from the specification (Clock trees, Skew bounds); later commits
-change documents and records only.
+The RTL was frozen at b696bd9 with the outlines of both levels
+(doc/specification.rst, RTL freeze). b961aef changes it once, in the top's
+`rx_pix_in`: a patch now takes the threshold pair of the edge that accepted
+its first beat at the pins, where it took the pair when that beat left the
+skid FIFO, which could be thousands of cycles later. The top testbench run
+`thresh_boundary` (and the sign-off `threshold` run, which holds its cases)
+fails before b961aef and passes after it. The partition is unchanged. Flow
+scripts stand as of b077fee (the top's closure passes judge hold at every
+corner, with 0.08 ns of margin on paths out of a partition). 52dc7f3 sets
+the own check `clock-tree`'s skew bounds from the specification (Clock
+trees, Skew bounds).
+
+**Not yet signed off at b961aef.** The clean run of b961aef (`make signoff
+SIGNOFF_RECORD=--record` on a fresh clone) started at 16:43 UTC on
+2026-12-23. Its partition has ended SIGNOFF PASS with the same final DEF
+(cece2470); the top is in its closure passes. Until its record lands, the
+figures below are those of the clean run of b077fee, whose RTL has the
+threshold fault above. No ECO script or patch applies to the b961aef
+layout: the top is laid out anew by the committed flow.
 
 **Clean run of b077fee** (`make signoff SIGNOFF_RECORD=--record` on a fresh
 clone with an empty `build/`, 15 cores, openroad sessions at 8 threads, no
@@ -53,7 +66,8 @@ status 0):
   the clone built and read back every view of both levels (02:01 to 02:05
   UTC, 234 s). `signoff/pending` is empty.
 
-**Release 1.0** is the commit tagged `v1.0`, which records this run. Its
+**Release 1.0** is the commit tagged `v1.0`, which records the run of
+b077fee. It carries the threshold fault that b961aef mends. Its
 design, constraints and flow files are those of b077fee. Its own-check
 scripts are those of 52dc7f3, which changes only the `clock-tree` bounds
 and reader. The clean run of b077fee signs it off: SIGNOFF PASS at both
@@ -184,6 +198,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 | `make scan-tile`, `make scan-top`, `make xcheck-tile`, `make xcheck-top` | scan shift through every chain and the four-state reset check on the final netlists |
 | `make bench-faults`, `make checks-faults`, `make fault-handoff`, `make lef-antenna-fault`, `make fault-clock-tree`, `make fault-antenna-strict` | each own check on a deliberately bad input, which must fail |
 | `make bench-probes` | the reset-pulse probe below the specified pulse width |
+| `make bench-schedule` | the cycle of each step after a patch's first beat, with patches paced at 2,560 cycles, for the specification's schedule (runs/region_extractor_schedule.rst) |
 | `make pictures` | the pictures of both final databases in `runs/` |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the
