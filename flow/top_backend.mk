@@ -69,21 +69,43 @@ top-close2: top-close
 	  grep -h '^close:' $(TOP_CLOSE2)/5_close2.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
 	  flow/stamp.sh write $(TOP_CLOSE2)/close.stamp $(TOP_CLOSE2_INPUTS); fi
 
-# Third pass of the closure round, on the extraction of the second, in
+# ECO of macro clock pins over their slew limit, on the extraction of the
+# second pass, in $(TOP_ECO) (flow/top_eco.tcl). The closure passes repair
+# signal nets alone; the stage moves the driver of such a clock net to the
+# middle of its macro pins and routes its two nets again, and passes the
+# database on unchanged when no macro clock pin is over its limit. It runs
+# ahead of the third pass, which repairs the hold that the move costs: on
+# the top of b961aef, after the third pass, the move left scan paths into
+# reducer registers on the moved net's leaves 0.081 ns short of hold at the
+# fast corner.
+TOP_ECO := $(TOP)/eco
+TOP_ECO_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/top_eco.tcl \
+                 constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
+.PHONY: top-eco
+top-eco: top-close2
+	@if flow/stamp.sh check $(TOP_ECO)/eco.stamp $(TOP_ECO_INPUTS); then echo "top-eco: unchanged"; else \
+	  rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO) && \
+	  EXTRACT_STAGE=close2/5_eco $(call session,$(TOP_ECO)/5_extract.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) ECO_INPUT=$(TOP_CLOSE2) ECO_DIR=$(TOP_ECO) CORNERS='slow typical fast' \
+	    $(call session,$(TOP_ECO)/5_eco.log,flow/top_eco.tcl) && \
+	  grep -h '^eco:' $(TOP_ECO)/5_eco.log && \
+	  flow/stamp.sh write $(TOP_ECO)/eco.stamp $(TOP_ECO_INPUTS); fi
+
+# Third pass of the closure round, on the extraction of the ECO stage, in
 # $(TOP_CLOSE3). In the work-tree trial of the 2e4ef69 top it repaired what
 # the second pass left (8 hold endpoints at -0.011 ns, 3 slew pins) with 215
 # changed cells, and sign-off's slack, electrical, antenna, corners and
 # clocks checks then passed (setup +0.057 ns slow, hold +0.014 ns fast;
 # runs/region_extractor_close.rst). Neither pass ran in a clean run yet.
 TOP_CLOSE3 := $(TOP)/close3
-TOP_CLOSE3_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
+TOP_CLOSE3_INPUTS = $(TOP_ECO)/eco.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
                     flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
 .PHONY: top-close3
-top-close3: top-close2
+top-close3: top-eco
 	@if flow/stamp.sh check $(TOP_CLOSE3)/close.stamp $(TOP_CLOSE3_INPUTS); then echo "top-close3: unchanged"; else \
 	  rm -rf $(TOP_CLOSE3) && mkdir -p $(TOP_CLOSE3) && \
-	  EXTRACT_STAGE=close2/5_eco $(call session,$(TOP_CLOSE3)/5_extract.log,flow/extract.tcl) && \
-	  $(TOP_CLOSE_ENV) CLOSE_INPUT=$(TOP_CLOSE2) CLOSE_STAGE=5_eco CLOSE_DIR=$(TOP_CLOSE3) CLOSE_OUTPUT=5_eco CLOSE_PASS=3 \
+	  EXTRACT_STAGE=eco/5_eco $(call session,$(TOP_CLOSE3)/5_extract.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) CLOSE_INPUT=$(TOP_ECO) CLOSE_STAGE=5_eco CLOSE_DIR=$(TOP_CLOSE3) CLOSE_OUTPUT=5_eco CLOSE_PASS=3 \
 	    CORNERS='slow typical fast' $(call session,$(TOP_CLOSE3)/5_close3.log,flow/eco_close.tcl) && \
 	  grep -h '^close:' $(TOP_CLOSE3)/5_close3.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
 	  flow/stamp.sh write $(TOP_CLOSE3)/close.stamp $(TOP_CLOSE3_INPUTS); fi

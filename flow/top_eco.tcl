@@ -1,0 +1,200 @@
+# Top ECO after the closure passes: macro clock pins over their slew limit
+#
+# The closure passes repair slew on signal nets alone. In the clean run of
+# b961aef both record SRAMs' A_CLK pins read 0.39 and 0.38 ns against the
+# fast corner's limit of 0.38 ns after the first and second passes (0.49 and
+# 0.46 ns after the third, with 8% more wire capacitance), because
+# their clock net runs from a repeater (sg13g2_buf_16) at its west end 1 mm
+# east to the SRAMs and four leaf buffers. The driver of such a net moves to
+# the middle of its loads, which keeps the tree's structure and shortens the
+# wire that the macro pins see. It goes to the middle of the macro pins, not
+# of all its loads: in the first trial the middle of all six loads lay in
+# the packed reducer, with one decap cell within 20 um, and the legalizer
+# found the nearest site 201 um away. Nothing else changes, and only the
+# driver's two nets are routed again.
+#
+# Environment: ECO_INPUT, the folder of the input database (5_eco.odb,
+# with 5_eco_CORNER.spef beside it); ECO_DIR, the folder of the output
+# database (5_eco.odb) and its reports; CLOSE_VIEWS, the partition's final
+# views.
+
+source flow/libs.tcl
+source flow/close_views.tcl
+set input $::env(ECO_INPUT)
+set dir $::env(ECO_DIR)
+set reports $dir/reports
+file mkdir $reports
+read_db $input/5_eco.odb
+keep_plan_flops
+source $kit/setRC.tcl
+set block [ord::get_db_block]
+
+# Same margin as the closure passes: 8% more wire capacitance
+foreach corner $corners {
+  set text [read [set channel [open $input/5_eco_$corner.spef]]]
+  close $channel
+  if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> unit]} {
+    error "eco: no C_UNIT in $input/5_eco_$corner.spef"
+  }
+  set channel [open $reports/eco_margin_$corner.spef w]
+  puts -nonewline $channel [string map [list "*C_UNIT $unit PF" "*C_UNIT [expr {$unit * 1.08}] PF"] $text]
+  close $channel
+  read_spef -corner $corner $reports/eco_margin_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# Clock nets with a macro pin over its slew limit at any corner
+set nets {}
+foreach corner $corners {
+  report_check_types -max_slew -violators -corner $corner > $reports/eco_slew_before_$corner.rpt
+  set channel [open $reports/eco_slew_before_$corner.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    puts "eco: $corner [string trim $line]"
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![[$db_pin getInst] isBlock]} {
+      continue
+    }
+    set net [$db_pin getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  close $channel
+}
+
+if {[dict size $nets] == 0} {
+  puts "eco: no macro clock pin over its slew limit, database unchanged"
+  write_db $dir/5_eco.odb
+  exit
+}
+
+remove_plain_fill
+global_route -start_incremental
+set moved {}
+dict for {name net} $nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "eco: clock net $name over the slew limit at a macro pin has no buffer driving it"
+  }
+  set buffer [$driver getInst]
+  set xs {}
+  set ys {}
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {$pin eq $driver} {
+      continue
+    }
+    incr loads
+    if {[[$pin getInst] isBlock]} {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$buffer getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) <= [ord::microns_to_dbu 50]} {
+    error "eco: driver [$buffer getName] of $name already lies within 50 um of the middle of its macro pins"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set moved [$buffer getName] [list $x $y]
+  puts [format "eco: %s (%s) of %s (%d loads) moved from %.1f %.1f to the middle of its %d macro pins, %.1f %.1f um" \
+    [$buffer getName] [[$buffer getMaster] getName] $name $loads [ord::dbu_to_microns $old_x] \
+    [ord::dbu_to_microns $old_y] [llength $xs] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Legalization of the moved drivers alone, with the decap within 40 um cleared
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set reach [ord::microns_to_dbu 40]
+set removed 0
+dict for {name target} $moved {
+  set box [[$block findInst $name] getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach &&
+        [$other yMax] > [$box yMin] - $reach && [$other yMin] < [$box yMax] + $reach} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name target} $moved {
+  lassign $target x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  puts [format "eco: %s legalized %.2f um from its target, %d decap cells removed" $name $distance $removed]
+  if {$distance > 60} {
+    error "eco: $name found no site within 60 um of its target"
+  }
+}
+check_placement -verbose
+
+# Route the drivers' nets again
+set touched {}
+dict for {name target} $moved {
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $moved] drivers moved, [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+set rounds 0
+while {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 && $rounds < 3} {
+  remove_plain_fill
+  repair_antennas sg13g2_antennanp -iterations 5 -diode_only
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  incr rounds
+}
+global_connect
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $channel]]
+  close $channel
+}
+puts "eco: $violations DRC violations, [check_antennas] antenna violations after the route and $rounds repair rounds"
+if {$violations > 0} {
+  error "eco: $violations DRC violations after the route"
+}
+
+write_db $dir/5_eco.odb
