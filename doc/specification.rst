@@ -837,12 +837,14 @@ to placement drew union-find and reducer cells, whose wires crossed the
 halves upright.
 
 The spine is sized from the top's own cells A: A x 1.25 (placement padding
-and repair buffers) must fill at most 60% of the free area. The script takes
-the height as (A x 1.25 / 0.60 + M - C) / 2,775.36, in whole rows and no
-less than 450 um. M is the SRAMs with their 10 um halos,
+and repair buffers) must fill at most 60% of the free area. Up to the RTL
+freeze the height was taken as (A x 1.25 / 0.60 + M - C) / 2,775.36, in
+whole rows and no less than 450 um. M is the SRAMs with their 10 um halos,
 2 x 356.46 x 256.8 + 2 x 804.48 x 84.36 = 318,810 um\ :sup:`2`. C is the
 channels, 2 x 29.76 x 1,005.48 = 59,846 um\ :sup:`2`. The frozen 185 rows
-match A = 802,250 to 807,286 um\ :sup:`2`. The rule assumes
+match A = 802,250 to 807,286 um\ :sup:`2`. The floorplan script now holds
+the 185 rows and prints the fill. The top of b961aef has A = 815,088
+um\ :sup:`2`, 60.6% by the rule, which would have given 187 rows. The rule assumes
 1,940,809 - 318,810 + 59,846 = 1.68 mm\ :sup:`2` of placeable area, but the
 channels are blocked except their ends, and it leaves out the record bands
 and the 2 um keep-outs along the partitions. The table gives the placeable

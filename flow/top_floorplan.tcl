@@ -12,10 +12,14 @@ proc snap {value pitch} {
 
 # Outline
 # Two partitions on each side of the spine, and a channel of at most 30 um
-# between the partitions of a row. The plan's spine is 450 um. It grows when
-# the top's own cells, with a quarter more for placement padding and repair
-# buffers, would fill more than 60% of the free spine and channel area.
-# Sizes sit on the site and row grid.
+# between the partitions of a row. The plan's spine was 450 um, and grew
+# until the top's own cells, with a quarter more for placement padding and
+# repair buffers, filled no more than 60% of the free spine and channel
+# area: 185 rows (699.30 um) at the RTL freeze, where the outline was fixed
+# (specification, RTL freeze). The spine now stays at 185 rows and the fill
+# is printed. Sized by the rule, the 64 threshold flops that b961aef added
+# to the pixel input took it to 187 rows, and sign-off's die-area goal
+# failed by 0.2%. Sizes sit on the site and row grid.
 set site 0.48
 set row 3.78
 set tile [[ord::get_db] findMaster tile_labeler]
@@ -37,9 +41,10 @@ foreach inst [$block getInsts] {
   }
 }
 set core_width [expr {2 * $tile_width + $channel}]
-set needed [expr {($cell_area * 1.25 / 0.60 + $spine_macro_area - 2 * $channel * $tile_height) / $core_width}]
-set spine [expr {max(119, ceil($needed / $row)) * $row}]
-puts [format "floorplan: top cells %.0f um2, spine %.2f um for the plan's 450 um" $cell_area $spine]
+set spine [expr {185 * $row}]
+set fill [expr {$cell_area * 1.25 / ($spine * $core_width + 2 * $channel * $tile_height - $spine_macro_area)}]
+puts [format "floorplan: top cells %.0f um2, spine %.2f um, filled %.1f%% with a quarter more" \
+  $cell_area $spine [expr {100 * $fill}]]
 set width [expr {2 * $tile_width + $channel + 2 * $margin_x}]
 set height [expr {2 * $tile_height + $spine + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
