@@ -520,6 +520,28 @@ top, without the partitions.
      - 47,028 (and 14,117 decap)
      - not read
      - SIGNOFF PASS, 29 checks; flat hold +0.080 ns slow, +0.015 ns fast, every own check passes; ``--release`` SIGNOFF PASS, 31 passed; release 1.0 (``signoff_clean.rst``)
+   * - b961aef (clean run)
+     - tile_labeler
+     - whole sign-off
+     - +0.260 (recovery; setup +0.458)
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 14,831 (and 14,312 decap)
+     - not read
+     - SIGNOFF PASS, final DEF cece2470 again; ``--release`` SIGNOFF PASS, 30 passed (``signoff_clean.rst``)
+   * - b961aef (clean run)
+     - region_extractor
+     - whole sign-off; RTL changed after the freeze in ``rx_pix_in``, with the failing top testbench run ``thresh_boundary`` as its reason
+     - +0.068
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 47,794 (and 15,524 decap)
+     - not read
+     - SIGNOFF FAIL: electrical (record SRAMs' A_CLK 0.461 ns against 0.38 at the fast corner) and goals (die area 7.7589e+06 against 7.745e+06, spine 187 rows); ``outlines`` fails; changed in 6c4096a and 3017970, not yet run clean (``signoff_clean.rst``)
 
 Records
 =======
@@ -547,6 +569,9 @@ Records
 * ``region_extractor_close.rst``: the top's closure round on the new flow,
   legalization of the changed cells among decap and freed neighbours, and
   the 2e4ef69 top through one and two passes.
+* ``region_extractor_schedule.rst``: the cycle of each step after a
+  patch's first beat, paced at 2,560 cycles, for the specification's
+  schedule.
 
 Pictures
 ========

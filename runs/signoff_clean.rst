@@ -730,3 +730,79 @@ top's views and read back every view of both levels::
 With ``signoff/pending`` empty, both verdicts, every own check and both
 release runs passing on this run, release 1.0 is declared on the commit
 that records it (tag ``v1.0``).
+
+Clean run of b961aef
+====================
+
+b961aef changes the RTL after the freeze: ``rx_pix_in`` now gives a patch
+the threshold pair of the edge that accepted its beat 0 at the pins. The top
+testbench run ``thresh_boundary`` (b058350, and the sign-off ``threshold``
+run, which holds its cases) fails on the RTL before it, and the failure is
+the reason the freeze lets the change in. The partition's RTL is unchanged.
+``make signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of b961aef with
+an empty ``build/`` (15 cores, 8 threads a session, no step by hand). Stage
+wall times::
+
+   16:43:28 make signoff started at b961aef
+   partition: 3_global 16 s, 3_place 19 s, 4_cts 30 s, 5_route 1,108 s,
+              close/5_close1 509 s, close/5_close2 267 s, 6_final 18 s, views 6 + 4 + 5 s
+   17:17:06 partition views written (34 minutes from the start)
+   top:       3_global 82 s, 3_place 78 s, 4_cts 202 s, 5_route 2,563 s,
+              close/5_close1 6,084 s, close2/5_close2 1,741 s,
+              close3/5_close3 1,474 s, final/6_final 65 s
+   20:43:18 top final database written
+   about 21:18 top sign-off ended (drc 2,094 s, lvs 934 s, mutants 844 s)
+
+The partition's route and first closure pass ran beside bench builds and
+took longer than in the run of b077fee, with the same result.
+
+Partition: SIGNOFF PASS, 28 passed, and the final DEF is cece2470 again
+(md5, the seventh clean run to give it). ``scan-tile`` and ``xcheck-tile``
+pass. ``signoff run signoff/tile_labeler.toml --release -j 4`` in the work
+tree on this run's databases (18:54 to 19:01 UTC) gives SIGNOFF PASS, 30
+passed, with ``lock`` and ``record`` passing.
+
+Top: SIGNOFF FAIL, 27 passed, two failed::
+
+   FAIL  electrical   slew/func/fast_1p32V_m40C: 2 pins over; worst u_reducer/u_rec_lo/u_macro/A_CLK 0.4609 ns (at most 0.38), u_reducer/u_rec_hi/u_macro/A_CLK 0.4309 ns (at most 0.38)
+                      (the same two pins at slow, 0.653 against 0.5952 ns, and typical, 0.5423 against 0.476 ns, in both modes)
+   FAIL  goals        die_area_um2/max: 7.7589e+06 (at most 7.745e+06)
+   figures: ... synth_cells=29389 die_area_um2=7.7589e+06 power_mw=109.74 setup_slack_ns=0.067732 hold_slack_ns=0.021727 timed_endpoints=57268
+   setup/func/slow_1p08V_125C 0.067732 ns, u_union_find/u_engine1/u_flat_buffer/read_pointer[1] to u_union_find/u_engine1/_6772_/GATE
+   hold/func/fast_1p32V_m40C 0.021729 ns, u_union_find/g_tile[2].u_queue/store[99] to store[61]/SCD
+
+Slack, clocks, corners, drc, lvs, antenna, routing, ir, gatesim, mutants and
+the rest pass. Own checks: ``outlines`` fails for the same reason as the
+goal (die 2,815.68 x 2,755.62 um against the frozen 2,815.68 x 2,748.06 um);
+``flat-timing`` (flat setup +0.068 ns slow, hold +0.070 ns slow and
++0.022 ns fast), ``clock-tree`` (0.676, 0.813 and 1.545 ns at the slow
+corner), ``cell-breakdown``, ``ir-share`` and ``xcheck-top`` pass.
+``antenna-strict`` and ``scan-top`` had not ended when the records were
+written.
+
+Two causes, and the change for each:
+
+* The floorplan script sized the spine from the top's own cell area at 60%
+  fill. The 64 threshold flops and their multiplexers took that area to
+  815,088 um\ :sup:`2`, and the spine to 187 rows (706.86 um) from the
+  frozen 185. 6c4096a holds the spine at 185 rows and prints the fill
+  (60.6%). On this run's scan database it gives 2,815.68 x 2,748.06 um.
+* The record SRAMs' clock pins hang on a branch driven by a repeater
+  (``wire24201``, ``sg13g2_buf_16``) at (1552.8, 1557.4) um, 1 mm west of
+  the SRAMs' pins and of the branch's four leaf buffers. The closure passes
+  repair slew on signal nets only, and the pins read over the limit after
+  every pass (0.39 and 0.38 ns at the fast corner after the first, 0.49 and
+  0.46 ns after the third, with 8% wire margin). 3017970 adds the stage
+  ``top-eco`` (``flow/top_eco.tcl``) between the second and third passes,
+  which moves such a driver to the middle of its macro pins and routes its
+  two nets again. On the third pass's output of this run (work tree, not a
+  clean run) it moved ``wire24201`` to (2387.7, 1377.9) um, legalized 43 um
+  away, with 0 DRC and 0 antenna violations after the route, and the pins
+  then read 0.10 and 0.06 ns at the fast corner and 0.22 and 0.20 ns at the
+  slow one in the flow's extraction. The move left scan paths into reducer
+  registers on the branch's leaves 0.081 ns short of hold at the fast
+  corner, so the stage runs ahead of the third pass, which repairs hold.
+
+Neither change has been through a clean run: the floorplan change starts
+the top over, and a new clean run of the top takes about four and a half
+hours on this machine.

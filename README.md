@@ -32,13 +32,38 @@ corner, with 0.08 ns of margin on paths out of a partition). 52dc7f3 sets
 the own check `clock-tree`'s skew bounds from the specification (Clock
 trees, Skew bounds).
 
-**Not yet signed off at b961aef.** The clean run of b961aef (`make signoff
-SIGNOFF_RECORD=--record` on a fresh clone) started at 16:43 UTC on
-2026-12-23. Its partition has ended SIGNOFF PASS with the same final DEF
-(cece2470); the top is in its closure passes. Until its record lands, the
-figures below are those of the clean run of b077fee, whose RTL has the
-threshold fault above. No ECO script or patch applies to the b961aef
-layout: the top is laid out anew by the committed flow.
+**The top is not signed off at the current commit.** The clean run of
+b961aef (`make signoff SIGNOFF_RECORD=--record` on a fresh clone, 16:43 to
+about 21:20 UTC on 2026-12-23; runs/signoff_clean.rst, Clean run of
+b961aef) gave:
+
+- **Partition: SIGNOFF PASS**, 28 passed, final DEF cece2470 for the
+  seventh time; `signoff run --release` in the work tree passes (30
+  passed); `scan-tile` and `xcheck-tile` pass.
+- **Top: SIGNOFF FAIL**, 27 passed. `electrical` fails on both record
+  SRAMs' clock pins (0.461 and 0.431 ns of slew against 0.38 ns at the
+  fast corner, and over the limit at the other corners), and `goals` on the
+  die area (7.7589e+06 um2 against at most 7.745e+06), because the
+  floorplan script grew the spine by two rows for the 64 new flops. Setup
+  +0.068 ns slow, hold +0.022 ns fast, power 109.7 mW; slack, clocks, drc,
+  lvs, antenna and the rest pass. Own checks: `outlines` fails (same
+  cause); `flat-timing`, `clock-tree`, `cell-breakdown`, `ir-share` and
+  `xcheck-top` pass; `antenna-strict` and `scan-top` had not ended when
+  this was written.
+
+6c4096a holds the top's spine at the frozen 185 rows (2,815.68 x 2,748.06
+um again on that run's scan database), and 3017970 adds the ECO stage
+`top-eco` (flow/top_eco.tcl) between the second and third closure passes,
+which moves the driver of a clock net with a macro pin over its slew limit
+to the middle of its macro pins. In the work tree, on that run's second
+pass, the stage cleared the slew (0.10 and 0.06 ns at the fast corner in
+the flow's extraction) and the third pass repaired the hold it cost (27
+delay gates). Neither change has been through a clean run, so the next
+step is `make signoff` on a fresh clone of the current commit. No ECO
+script or patch outside the flow applies to any layout of this design.
+
+The figures below, up to the release, are of the **clean run of b077fee**,
+whose RTL has the threshold fault that b961aef mends.
 
 **Clean run of b077fee** (`make signoff SIGNOFF_RECORD=--record` on a fresh
 clone with an empty `build/`, 15 cores, openroad sessions at 8 threads, no
@@ -81,9 +106,10 @@ runs/signoff_clean.rst (Clean run of b077fee).
 ## Targets and results
 
 Partition figures are from the clean runs of efdf2e7, fa69757, 2e4ef69,
-4acb01b, 3fad7ad and b077fee, which built the same final DEF. Top figures
-are from the clean run of b077fee ("b077fee", SIGNOFF PASS at both levels,
-every own check passing).
+4acb01b, 3fad7ad, b077fee and b961aef, which built the same final DEF. Top
+figures are from the clean run of b077fee ("b077fee", SIGNOFF PASS at both
+levels, every own check passing), whose RTL has the threshold fault. The
+top of b961aef did not pass sign-off (Status).
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
@@ -107,6 +133,16 @@ every own check passing).
 
 ## Open items
 
+- **The top is not signed off at the current commit.** The RTL change of
+  b961aef, the spine held at 185 rows (6c4096a) and the ECO stage for
+  macro clock pins (3017970) need a clean run of `make signoff`, which
+  has not been started. The clean run of b961aef failed `electrical` and
+  `goals` at the top (Status). Release 1.0 stays the last signed-off
+  release, with the threshold fault.
+- The ECO stage was tried once, in the work tree on the clean run of
+  b961aef's databases, whose outline was not the frozen one. Its move cost
+  0.08 ns of hold on scan paths, which the third closure pass repaired
+  with 27 delay gates; how sign-off judges that layout was not run.
 - **Hold margin rests on delay gates, not on the clock balance.** Flat
   hold passes in the clean run of b077fee (+0.080 ns slow, +0.015 ns
   fast) because the top's closure passes now give paths out of a
