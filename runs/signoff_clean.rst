@@ -752,6 +752,7 @@ wall times::
               close3/5_close3 1,474 s, final/6_final 65 s
    20:43:18 top final database written
    about 21:18 top sign-off ended (drc 2,094 s, lvs 934 s, mutants 844 s)
+   21:42:59 make signoff ended, status 2 (4 h 59 min from the start)
 
 The partition's route and first closure pass ran beside bench builds and
 took longer than in the run of b077fee, with the same result.
@@ -776,9 +777,17 @@ the rest pass. Own checks: ``outlines`` fails for the same reason as the
 goal (die 2,815.68 x 2,755.62 um against the frozen 2,815.68 x 2,748.06 um);
 ``flat-timing`` (flat setup +0.068 ns slow, hold +0.070 ns slow and
 +0.022 ns fast), ``clock-tree`` (0.676, 0.813 and 1.545 ns at the slow
-corner), ``cell-breakdown``, ``ir-share`` and ``xcheck-top`` pass.
-``antenna-strict`` and ``scan-top`` had not ended when the records were
-written.
+corner), ``cell-breakdown``, ``ir-share``, ``xcheck-top`` and ``scan-top``
+pass. ``antenna-strict`` fails: 63 markers on three nets, 15 of them over
+the accepted Ant.b ratio of 220, on a net of three gates beside the low
+record SRAM (the kit deck's ``antenna`` check in sign-off passes)::
+
+   Ant.b_Metal3         238.796      200.0      3  1989.860 1634.260
+   Ant.b_Metal4         202.221      200.0      2  2139.000 1204.130
+   Ant.b_Metal3         200.042      200.0      8  835.600 734.540
+
+The net at (1989.9, 1634.3) um was not matched to its name, and no change
+answers it yet.
 
 Two causes, and the change for each:
 

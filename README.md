@@ -47,9 +47,11 @@ b961aef) gave:
   floorplan script grew the spine by two rows for the 64 new flops. Setup
   +0.068 ns slow, hold +0.022 ns fast, power 109.7 mW; slack, clocks, drc,
   lvs, antenna and the rest pass. Own checks: `outlines` fails (same
-  cause); `flat-timing`, `clock-tree`, `cell-breakdown`, `ir-share` and
-  `xcheck-top` pass; `antenna-strict` and `scan-top` had not ended when
-  this was written.
+  cause), and `antenna-strict` fails on one net of three gates beside the
+  low record SRAM at an Ant.b ratio of 238.8 on Metal3 (accepted up to
+  220; the kit deck's `antenna` check passes); `flat-timing`,
+  `clock-tree`, `cell-breakdown`, `ir-share`, `xcheck-top` and `scan-top`
+  pass. `make signoff` ended with status 2 after 4 h 59 min.
 
 6c4096a holds the top's spine at the frozen 185 rows (2,815.68 x 2,748.06
 um again on that run's scan database), and 3017970 adds the ECO stage
@@ -137,7 +139,9 @@ top of b961aef did not pass sign-off (Status).
   b961aef, the spine held at 185 rows (6c4096a) and the ECO stage for
   macro clock pins (3017970) need a clean run of `make signoff`, which
   has not been started. The clean run of b961aef failed `electrical` and
-  `goals` at the top (Status). Release 1.0 stays the last signed-off
+  `goals` at the top, and the own checks `outlines` and `antenna-strict`
+  (Status). Nothing in the flow yet answers the antenna marker at 238.8,
+  which the new layout may or may not repeat. Release 1.0 stays the last signed-off
   release, with the threshold fault.
 - The ECO stage was tried once, in the work tree on the clean run of
   b961aef's databases, whose outline was not the frozen one. Its move cost
@@ -225,7 +229,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at 52dc7f3 in 829 s): model check, self-tests of the own checks' readers (`check-selftests`), unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
+| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at 2fadc28 in 859 s): model check, self-tests of the own checks' readers (`check-selftests`), unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
 | `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make signoff` | every level from an empty `build/` to GDS, the whole sign-off of both levels and the own checks, the partition's sign-off and own checks beside the top's flow (`make -j 4` inside); wall times of every stage in `build/stage_times.txt` |
 | `make tile-close`, `make top-final` | the partition to GDS, views and LEF antenna figures (`build/tile_labeler/close`), the top to GDS (`build/region_extractor/final`) |
