@@ -812,6 +812,22 @@ Two causes, and the change for each:
   registers on the branch's leaves 0.081 ns short of hold at the fast
   corner, so the stage runs ahead of the third pass, which repairs hold.
 
-Neither change has been through a clean run: the floorplan change starts
-the top over, and a new clean run of the top takes about four and a half
-hours on this machine.
+In the work tree the stage then ran on this run's second pass, followed by
+the third pass and the final stage (``make top-close3``, then
+``flow/top_finish.tcl`` by hand, whose closing picture crashed without
+``QT_QPA_PLATFORM=offscreen`` after the database, netlist and parasitics
+were written). The third pass put in 27 delay gates and 43 resized cells
+and reported no slew or capacitance violation. Sign-off on that database
+(``signoff run ... --only parasitics,electrical,slack,clocks``, its
+outline still the grown one)::
+
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.047345 ns, u_union_find/u_engine1/u_flat_buffer/read_pointer[1] to u_union_find/u_uf_bank1/u_macro/A_DIN[6]; 2 of 19559 endpoints miss, by 0.07183 ns in all
+   PASS  clocks       16 of 16 items passed
+   figures: setup_slack_ns=-0.047345 hold_slack_ns=0.022096
+
+So the stage clears the slew, and the third pass's route on its result
+left setup 0.047 ns short on a path into parent bank 1, which the pass had
+estimated at +0.054 ns. Neither change has been through a clean run: the
+floorplan change starts the top over, and a clean run of the top takes
+about four and a half hours on this machine.

@@ -59,9 +59,12 @@ um again on that run's scan database), and 3017970 adds the ECO stage
 which moves the driver of a clock net with a macro pin over its slew limit
 to the middle of its macro pins. In the work tree, on that run's second
 pass, the stage cleared the slew (0.10 and 0.06 ns at the fast corner in
-the flow's extraction) and the third pass repaired the hold it cost (27
-delay gates). Neither change has been through a clean run, so the next
-step is `make signoff` on a fresh clone of the current commit. No ECO
+the flow's extraction), and the third pass repaired the hold it cost (27
+delay gates). Sign-off's `electrical` then passed on that layout, but
+`slack` failed by 0.047 ns of setup on two paths into parent bank 1
+(`--only parasitics,electrical,slack,clocks`, old outline). Neither change
+has been through a clean run, so the next step is `make signoff` on a
+fresh clone of the current commit. No ECO
 script or patch outside the flow applies to any layout of this design.
 
 The figures below, up to the release, are of the **clean run of b077fee**,
@@ -146,7 +149,11 @@ top of b961aef did not pass sign-off (Status).
 - The ECO stage was tried once, in the work tree on the clean run of
   b961aef's databases, whose outline was not the frozen one. Its move cost
   0.08 ns of hold on scan paths, which the third closure pass repaired
-  with 27 delay gates; how sign-off judges that layout was not run.
+  with 27 delay gates. Sign-off's `electrical`, `clocks` and hold then
+  passed on that layout, and setup missed by 0.047 ns on two endpoints
+  (`u_engine1` flatten buffer into parent bank 1's `A_DIN`), which the
+  third pass had estimated at +0.054 ns before its route. The other
+  sign-off checks were not run on it.
 - **Hold margin rests on delay gates, not on the clock balance.** Flat
   hold passes in the clean run of b077fee (+0.080 ns slow, +0.015 ns
   fast) because the top's closure passes now give paths out of a
