@@ -5,13 +5,18 @@
 # fast corner's limit of 0.38 ns after the first and second passes (0.49 and
 # 0.46 ns after the third, with 8% more wire capacitance), because
 # their clock net runs from a repeater (sg13g2_buf_16) at its west end 1 mm
-# east to the SRAMs and four leaf buffers. The driver of such a net moves to
-# the middle of its loads, which keeps the tree's structure and shortens the
-# wire that the macro pins see. It goes to the middle of the macro pins, not
-# of all its loads: in the first trial the middle of all six loads lay in
-# the packed reducer, with one decap cell within 20 um, and the legalizer
-# found the nearest site 201 um away. Nothing else changes, and only the
-# driver's two nets are routed again.
+# east to the SRAMs and four leaf buffers. A buffer of the driver's type is
+# added at the middle of the macro pins and takes those pins alone, so the
+# long wire ends on one buffer input and the macro pins get a short net of
+# their own. The leaf buffers keep their driver and their wire.
+#
+# The first form of this stage moved the driver to the middle of the macro
+# pins. Tried on that run's second pass, it cleared the slew, but it moved
+# the four leaf buffers' clock: the third pass began at -1.429 ns of setup,
+# sized 43 cells back to +0.054 ns, and sign-off read -0.047 ns after its
+# route. The split changes the macro pins' arrival by one buffer, and no
+# register's. Nothing else changes, and only the split net and the new net
+# are routed again.
 #
 # Environment: ECO_INPUT, the folder of the input database (5_eco.odb,
 # with 5_eco_CORNER.spef beside it); ECO_DIR, the folder of the output
@@ -79,14 +84,16 @@ if {[dict size $nets] == 0} {
 remove_plain_fill
 global_route -start_incremental
 set moved {}
+set split 0
 dict for {name net} $nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     error "eco: clock net $name over the slew limit at a macro pin has no buffer driving it"
   }
-  set buffer [$driver getInst]
+  set master [[$driver getInst] getMaster]
   set xs {}
   set ys {}
+  set macro_pins {}
   set loads 0
   foreach pin [$net getITerms] {
     if {$pin eq $driver} {
@@ -97,23 +104,33 @@ dict for {name net} $nets {
       lassign [$pin getAvgXY] found x y
       lappend xs $x
       lappend ys $y
+      lappend macro_pins [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     }
+  }
+  if {$loads == [llength $macro_pins]} {
+    error "eco: clock net $name drives macro pins alone, so a split changes nothing"
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [$buffer getLocation] old_x old_y
-  if {abs($x - $old_x) + abs($y - $old_y) <= [ord::microns_to_dbu 50]} {
-    error "eco: driver [$buffer getName] of $name already lies within 50 um of the middle of its macro pins"
-  }
-  $buffer setLocation $x $y
+  incr split
+  set cell [insert_buffer -buffer_cell [$master getName] -load_pins $macro_pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_macro_clk_$split -net_name eco_macro_clk_${split}_net]
+  set buffer [sta::sta_to_db_inst $cell]
   $buffer setPlacementStatus PLACED
+  set new_net [[lindex [$buffer getITerms] [lsearch -exact [lmap it [$buffer getITerms] {$it isOutputSignal}] 1]] getNet]
+  $new_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $new_net setNonDefaultRule [$net getNonDefaultRule]
+  }
   dict set moved [$buffer getName] [list $x $y]
-  puts [format "eco: %s (%s) of %s (%d loads) moved from %.1f %.1f to the middle of its %d macro pins, %.1f %.1f um" \
-    [$buffer getName] [[$buffer getMaster] getName] $name $loads [ord::dbu_to_microns $old_x] \
-    [ord::dbu_to_microns $old_y] [llength $xs] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  puts [format "eco: %s (%s) added on %s (driver %s at %.1f %.1f, %d loads) for its %d macro pins, at their middle %.1f %.1f um" \
+    [$buffer getName] [$master getName] $name [[$driver getInst] getName] [ord::dbu_to_microns $driver_x] \
+    [ord::dbu_to_microns $driver_y] $loads [llength $macro_pins] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Legalization of the moved drivers alone, with the decap within 40 um cleared
+# Legalization of the new buffers alone, with the decap within 40 um cleared
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
@@ -152,7 +169,7 @@ dict for {name target} $moved {
 }
 check_placement -verbose
 
-# Route the drivers' nets again
+# Route the new buffers' nets again: the split net and the macro pins' new net
 set touched {}
 dict for {name target} $moved {
   foreach pin [[$block findInst $name] getITerms] {
@@ -167,7 +184,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $moved] drivers moved, [dict size $touched] nets rerouted"
+puts "eco: [dict size $moved] buffers added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

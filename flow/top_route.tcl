@@ -256,10 +256,20 @@ estimate_parasitics -placement
 # mostly on Metal5 around the reducer, with 43% of Metal5 used.
 # Clock nets run on Metal4 and Metal5, whose resistance the tree stage's
 # estimate assumes.
+# With the spine at 185 rows and rx_pix_in's threshold pairs (b961aef),
+# 0.1 above Metal3 left 62 overflowing gcells after 30 iterations, all over
+# parent bank 1 and at the west end of the high record SRAM: over a bank
+# only Metal5 runs east to west. 0.05 above Metal3 let the nets go round
+# the bank and routed with none (43.3% used, slow corner setup -0.997 ns
+# before repair). Trials on that placement: a Metal5 adjustment over the
+# banks of 0.4 or 0.35 in place of 0.5 left 69 and 46; 80 iterations in
+# place of 30 reached none but with 46.5% used and -3.851 ns of setup;
+# 0.3 on Metal3 in place of 0.4 reached none with 44.5% used (-0.988 ns),
+# on a layer that is busier than those above it.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # Metal5 over the parent banks
 # The banks' supply pins run east to west on Metal4 every 5.6 um, and each
