@@ -326,8 +326,16 @@ global_route -end_incremental -congestion_report_file $reports/5_congestion_repa
 # repair_timing removed six buffers and reported the paths met, and the
 # rerouted nets then ran from one a22oi_1 in the crossbar to registers about
 # 440 um away round an SRAM (289 fF, 3.7 ns of slew, setup -1.755 ns).
+#
+# No buffering moves either: on the 185-row spine of b961aef, repair_timing
+# strung chains of rebuffer cells (4 chains, 50 cells, the longest 20 in a
+# row of sg13g2_buf_1) on paths in u_engine1, reported +0.031 ns, and after
+# legalization and the incremental route the slow corner read -1.528 ns
+# (TNS -133.9), which stopped the stage at its gate. With sizing and pin
+# swaps alone it read -0.000 ns there; removing the chains and repairing
+# again without buffering read -0.348 ns.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 legalize
