@@ -110,18 +110,46 @@ top-close3: top-eco
 	  grep -h '^close:' $(TOP_CLOSE3)/5_close3.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
 	  flow/stamp.sh write $(TOP_CLOSE3)/close.stamp $(TOP_CLOSE3_INPUTS); fi
 
+# Gate and fourth closure pass, in $(TOP_CLOSE4)
+# The third pass's database is extracted and timed (flow/close_gate.tcl);
+# under 0.03 ns of setup at the slow corner, under 0.005 ns of hold at any
+# corner, or any slew or capacitance violation, and a fourth pass of
+# flow/eco_close.tcl runs on it. Otherwise the database passes unchanged.
+# A pass estimates its setup before it routes its changes, and in the
+# work-tree trial of the ECO stage on the clean run of b961aef the third
+# pass's +0.054 ns became -0.047 ns at sign-off.
+TOP_CLOSE4 := $(TOP)/close4
+TOP_CLOSE4_INPUTS = $(TOP_CLOSE3)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/close_gate.tcl \
+                    flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
+.PHONY: top-close4
+top-close4: top-close3
+	@if flow/stamp.sh check $(TOP_CLOSE4)/close.stamp $(TOP_CLOSE4_INPUTS); then echo "top-close4: unchanged"; else \
+	  rm -rf $(TOP_CLOSE4) && mkdir -p $(TOP_CLOSE4) && \
+	  EXTRACT_STAGE=close3/5_eco $(call session,$(TOP_CLOSE4)/5_extract.log,flow/extract.tcl) && \
+	  $(TOP_CLOSE_ENV) GATE_INPUT=$(TOP_CLOSE3) GATE_SETUP=0.03 GATE_HOLD=0.005 CORNERS='slow typical fast' \
+	    $(call session,$(TOP_CLOSE4)/5_gate.log,flow/close_gate.tcl) && \
+	  grep -h '^gate:' $(TOP_CLOSE4)/5_gate.log && \
+	  if grep -q '^gate: another pass' $(TOP_CLOSE4)/5_gate.log; then \
+	    $(TOP_CLOSE_ENV) CLOSE_INPUT=$(TOP_CLOSE3) CLOSE_STAGE=5_eco CLOSE_DIR=$(TOP_CLOSE4) CLOSE_OUTPUT=5_eco CLOSE_PASS=4 \
+	      CORNERS='slow typical fast' $(call session,$(TOP_CLOSE4)/5_close4.log,flow/eco_close.tcl) && \
+	    grep -h '^close:' $(TOP_CLOSE4)/5_close4.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted'; \
+	  else \
+	    grep -q '^gate: no pass' $(TOP_CLOSE4)/5_gate.log && cp $(TOP_CLOSE3)/5_eco.odb $(TOP_CLOSE4)/5_eco.odb; \
+	  fi && \
+	  flow/stamp.sh write $(TOP_CLOSE4)/close.stamp $(TOP_CLOSE4_INPUTS); fi
+
 # Final database, DEF and netlist, and the GDS streamed from the DEF with
 # the kit's cell and SRAM layouts and the partition's own GDS, all in
 # $(TOP_FINAL). The .lyt names its LEFs relative to the DEF's folder, so it
 # is written there.
 TOP_FINAL := $(TOP)/final
-TOP_FINAL_INPUTS = $(TOP_CLOSE3)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
+TOP_FINAL_INPUTS = $(TOP_CLOSE4)/close.stamp flow/libs.tcl flow/close_views.tcl flow/top_finish.tcl flow/gds_check.py \
                    $(TOP_SDC) $(TILE_CLOSE_VIEWS) $(KIT)/sg13g2.lyt $(KIT)/sg13g2.map $(TOP_KIT_GDS) \
                    $(TILE_CLOSE)/6_final.gds
-top-final: top-close3
+top-final: top-close4
 	@if flow/stamp.sh check $(TOP_FINAL)/final.stamp $(TOP_FINAL_INPUTS); then echo "top-final: unchanged"; else \
 	  rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && \
-	  cp $(TOP_CLOSE3)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
+	  cp $(TOP_CLOSE4)/5_eco.odb $(TOP_FINAL)/5_eco.odb && \
 	  $(TOP_CLOSE_ENV) STAGE_DIR=$(TOP_FINAL) $(call session,$(TOP_FINAL)/6_final.log,flow/top_finish.tcl) && \
 	  grep 'final:' $(TOP_FINAL)/6_final.log && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/sg13g2.lyt \
