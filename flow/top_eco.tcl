@@ -11,12 +11,16 @@
 # their own. The leaf buffers keep their driver and their wire.
 #
 # The first form of this stage moved the driver to the middle of the macro
-# pins. Tried on that run's second pass, it cleared the slew, but it moved
-# the four leaf buffers' clock: the third pass began at -1.429 ns of setup,
-# sized 43 cells back to +0.054 ns, and sign-off read -0.047 ns after its
-# route. The split changes the macro pins' arrival by one buffer, and no
-# register's. Nothing else changes, and only the split net and the new net
-# are routed again.
+# pins. Tried on that run's second pass, it cleared the slew, but it made
+# the four leaf buffers' clock 0.08 to 0.24 ns later at the slow corner;
+# the third pass after it began at -1.429 ns of setup, sized 43 cells to
+# +0.054 ns, and sign-off read -0.047 ns after its route. With the split
+# on the same database the leaf buffers moved by 0.008 to 0.030 ns, the
+# third pass began at -1.344 ns (most of that miss comes from the second
+# pass's own route), sized 30 cells to +0.085 ns, and sign-off read
+# +0.086 ns of setup, +0.022 ns of hold, and passed electrical and clocks
+# (--only parasitics,electrical,slack,clocks). Nothing else changes, and
+# only the split net and the new net are routed again.
 #
 # Environment: ECO_INPUT, the folder of the input database (5_eco.odb,
 # with 5_eco_CORNER.spef beside it); ECO_DIR, the folder of the output
