@@ -249,3 +249,103 @@ row (0130509). The run log reads::
 The whole route stage of the trial, global route included, took 2,503 s on
 8 threads. The two antenna rounds after detailed routing remain: the 50%
 margin on the global routes did not cover 16 nets.
+
+Overflow over parent bank 1 on the 185-row spine (after b961aef)
+===============================================================
+
+6c4096a holds the spine at the frozen 185 rows, where the clean run of
+b961aef had grown it to 187 rows for ``rx_pix_in``'s 64 threshold flops.
+On that floorplan (build carried over from the clean run of b961aef, top
+floorplan, placement and tree of de5e43f) the route stage stopped at its
+global route::
+
+   Metal4          464846        203040           43.68%             0 /  1 / 25
+   Metal5          579101        231099           39.91%             2 /  1 / 35
+   Total          1673710        769301           45.96%             3 /  3 / 62
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names 29 gcells: 20 lie over parent bank 1
+(1,308.0 to 1,644.5 um by 1,255.0 to 1,491.8 um), with horizontal
+capacities of 1 to 5 and nets of ``u_union_find`` and ``u_seam`` (request
+buses, ``u_engine1`` read data), and 9 at the west end of the high record
+SRAM (1,994 to 2,030 um by 1,173 to 1,252 um). Over a bank the SRAM blocks
+Metal1 to Metal4, so Metal5 is the only east-west layer, and the stage
+already halves its capacity there (the banks' supply vias).
+
+Trials of the global route alone, each a work-tree session at 4 threads on
+the same tree database (``flow/top_route.tcl`` with one change), stopped
+once the global route and its repair were reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - overflow
+     - usage
+     - setup before repair (flow's constraints)
+   * - none (Metal4 to TopMetal1 at 0.1, Metal5 over the banks 0.5)
+     - 62
+     - 45.96%
+     - not reached
+   * - Metal5 over the banks 0.4
+     - 69
+     - 45.92%
+     - not reached
+   * - Metal5 over the banks 0.35
+     - 46
+     - 45.86%
+     - not reached
+   * - 80 congestion iterations in place of 30
+     - 0
+     - 46.54%
+     - -3.851 ns
+   * - Metal3 0.3 in place of 0.4
+     - 0
+     - 44.50%
+     - -0.988 ns
+   * - Metal4 to TopMetal1 0.05 in place of 0.1
+     - 0
+     - 43.26%
+     - -0.997 ns
+
+5a25def takes the last: the upper layers were 40 to 44% used, and the
+spare capacity lets the nets go round the bank on Metal4 and Metal5 rather
+than over it, with the least wire of the three that routed.
+
+Rebuffer chains in the repair at global route
+---------------------------------------------
+
+The run of 5a25def (fresh clone, build carried over up to the tree) then
+stopped at the stage's own gate before detailed routing::
+
+   route: global route, slow corner setup -0.997 ns, fast corner hold -0.052 ns before repair
+   route: global route, slow corner setup -1.528 ns (TNS -133.914), hold 0.228 ns
+   Error: top_route.tcl, 379 route: timing too far off for detailed routing
+
+``repair_timing -setup`` had reported +0.031 ns, but its worst path after
+legalization and the incremental route ran from
+``u_engine1/u_flat_buffer/read_pointer[0]`` through 40 ``rebuffer*``
+cells in series (``sg13g2_buf_1``, 0.12 to 0.21 ns each, most with under
+15 fF of load) into ``cache_root[40]``. Three trials on the same tree
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup repair at global route
+     - slow corner setup after repair and legalization
+   * - as before (buffering moves allowed)
+     - -1.528 ns, TNS -133.9
+   * - as before, then the chains of three or more rebuffer cells removed
+       (4 chains, 50 cells, the longest 20) and a second repair without
+       buffering moves
+     - -0.348 ns, TNS -6.4
+   * - Metal3 at 0.3 and Metal4 to TopMetal1 at 0.1, chains removed as above
+     - -0.039 ns, TNS -0.17
+   * - without buffering moves (``-skip_buffering``): 65 cells upsized,
+       pin swaps on 34
+     - -0.000 ns, TNS -0.000
+
+51a7ba9 takes the last. The run of 488eb4a (fresh clone, build carried
+over up to the tree) read the same figures at its global route and went on
+to detailed routing.
