@@ -165,7 +165,10 @@ if {[dict size $nets] == 0 && [dict size $weak] == 0} {
   exit
 }
 
-remove_plain_fill
+# Fill stays, but for that within 40 um of each new buffer (below). On the
+# second pass of 488eb4a, with all plain fill taken out first, the fill
+# placement after the edits ran for over 45 minutes in dbInst::create
+# name look-ups and was stopped.
 global_route -start_incremental
 set moved {}
 set setup_drivers {}
@@ -233,7 +236,8 @@ dict for {name net} $nets {
     [ord::dbu_to_microns $driver_y] $loads [llength $macro_pins] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Legalization of the new buffers alone, with the decap within 40 um cleared
+# Legalization of the new buffers alone, with the decap and fill within 40 um
+# cleared
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
@@ -246,7 +250,8 @@ set removed 0
 dict for {name target} $moved {
   set box [[$block findInst $name] getBBox]
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]
+        && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
       continue
     }
     set other [$inst getBBox]
@@ -273,7 +278,7 @@ dict for {name target} $moved {
   lassign $target x y
   lassign [[$block findInst $name] getLocation] new_x new_y
   set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
-  puts [format "eco: %s legalized %.2f um from its target, %d decap cells removed" $name $distance $removed]
+  puts [format "eco: %s legalized %.2f um from its target, %d decap and fill cells removed" $name $distance $removed]
   if {![dict exists $setup_drivers $name] && $distance > 60} {
     error "eco: $name found no site within 60 um of its target"
   }
