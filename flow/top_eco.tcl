@@ -180,7 +180,7 @@ dict for {name found} $weak {
   set inst [$db_pin getInst]
   lassign [$db_pin getAvgXY] found x y
   incr buffered
-  set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+  set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net [$pin net] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_topeco_drv_$buffered -net_name eco_topeco_drv_${buffered}_net]
   set buffer [sta::sta_to_db_inst $cell]
@@ -318,13 +318,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $moved] buffers added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# No fill placement in this session: after the buffer insertions it ran
-# for over 45 minutes in dbInst::create name look-ups on the second pass
-# of 488eb4a (twice, with all plain fill taken out and with only that near
-# the new buffers), while the same fill placement on that database, read
-# in a session of its own, took under a second. The gaps stay empty until
-# the third closure pass, which takes all plain fill out and places it
-# again in its own session.
+# No fill placement in this session. With the setup buffers inserted on
+# the net from get_nets -of_objects (the hierarchical net of the driver's
+# pin), fill placement after them ran for over 45 minutes in dbInst::create
+# name look-ups, in this session and in the third pass's session on its
+# output, while the same fill placement on the second pass's database took
+# under a second. The buffers now go on the pin's flat net ([$pin net]), as
+# the closure passes' buffers do, and the third closure pass, which takes
+# all plain fill out and places it again, fills the gaps.
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
