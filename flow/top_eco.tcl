@@ -201,17 +201,18 @@ dict for {name net} $touched {
 puts "eco: [dict size $moved] buffers added, [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
+# No fill placement in this session: on the second pass of 488eb4a the
+# fill placement after the edits ran for over 45 minutes in dbInst::create
+# name look-ups and was stopped, with the split alone too, while the same
+# fill placement on that database in a session of its own took under a
+# second. The third closure pass places all plain fill again.
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 set rounds 0
 while {[check_antennas -report_file $reports/eco_antennas.rpt] > 0 && $rounds < 3} {
-  remove_plain_fill
   repair_antennas sg13g2_antennanp -iterations 5 -diode_only
-  filler_placement $fillers
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   incr rounds
