@@ -542,6 +542,17 @@ top, without the partitions.
      - 47,794 (and 15,524 decap)
      - not read
      - SIGNOFF FAIL: electrical (record SRAMs' A_CLK 0.461 ns against 0.38 at the fast corner) and goals (die area 7.7589e+06 against 7.745e+06, spine 187 rows); ``outlines`` fails; changed in 6c4096a and 3017970, not yet run clean (``signoff_clean.rst``)
+   * - 488eb4a to d7030b4 (builds carried over from the clean run of b961aef)
+     - region_extractor
+     - 185-row floorplan; route, two closure passes, ECO stage; the third pass stopped in its fill placement
+     - +0.061 (third pass's sizing, flow's extraction, before its route)
+     - not read
+     - +0.025
+     - 0
+     - 0 (route and ECO stage)
+     - not read
+     - not read
+     - no final database, no sign-off; global route needed 0.05 above Metal3 and setup repair without buffering moves; fill placement hung after the ECO stage (``signoff_clean.rst``, Runs of the 185-row top after b961aef; ``region_extractor_route.rst``)
 
 Records
 =======

@@ -26,8 +26,10 @@ The RTL was frozen at b696bd9 with the outlines of both levels
 its first beat at the pins, where it took the pair when that beat left the
 skid FIFO, which could be thousands of cycles later. The top testbench run
 `thresh_boundary` (and the sign-off `threshold` run, which holds its cases)
-fails before b961aef and passes after it. The partition is unchanged. Flow
-scripts stand as of b077fee (the top's closure passes judge hold at every
+fails before b961aef and passes after it. The partition is unchanged, and
+so are its flow scripts since b077fee. The top's floorplan, global route,
+ECO stage and a gate after its third closure pass changed after b961aef
+(below); its closure passes are as of b077fee (hold judged at every
 corner, with 0.08 ns of margin on paths out of a partition). 52dc7f3 sets
 the own check `clock-tree`'s skew bounds from the specification (Clock
 trees, Skew bounds).
@@ -53,19 +55,44 @@ b961aef) gave:
   `clock-tree`, `cell-breakdown`, `ir-share`, `xcheck-top` and `scan-top`
   pass. `make signoff` ended with status 2 after 4 h 59 min.
 
-6c4096a holds the top's spine at the frozen 185 rows (2,815.68 x 2,748.06
-um again on that run's scan database), and 3017970 adds the ECO stage
-`top-eco` (flow/top_eco.tcl) between the second and third closure passes,
-which moves the driver of a clock net with a macro pin over its slew limit
-to the middle of its macro pins. In the work tree, on that run's second
-pass, the stage cleared the slew (0.10 and 0.06 ns at the fast corner in
-the flow's extraction), and the third pass repaired the hold it cost (27
-delay gates). Sign-off's `electrical` then passed on that layout, but
-`slack` failed by 0.047 ns of setup on two paths into parent bank 1
-(`--only parasitics,electrical,slack,clocks`, old outline). Neither change
-has been through a clean run, so the next step is `make signoff` on a
-fresh clone of the current commit. No ECO
-script or patch outside the flow applies to any layout of this design.
+Since then (runs/signoff_clean.rst, Runs of the 185-row top after
+b961aef): 6c4096a holds the top's spine at the frozen 185 rows (2,815.68 x
+2,748.06 um). On that floorplan the top was taken further in fresh clones
+of later commits, with the build of the clean run of b961aef carried over
+where the inputs of a stage were unchanged by content (not a clean run from
+an empty `build/`):
+
+- The partition signed off again in each clone (SIGNOFF PASS, 28 passed,
+  DEF cece2470).
+- Global route overflowed 62 gcells over parent bank 1 with 0.1 above
+  Metal3; 5a25def keeps 0.05 there, which routed with none. Setup repair at
+  global route then strung chains of `rebuffer` cells (-1.528 ns), and
+  51a7ba9 repairs without buffering moves (-0.000 ns). The route stage of
+  488eb4a then passed (0 DRC, 0 antenna violations) and both closure
+  passes ran (the second estimated +0.054 ns before its route).
+- The ECO stage `top-eco` (flow/top_eco.tcl) now gives the record SRAM's
+  clock pin a buffer of its own at the middle of the macro pins, in place
+  of moving the branch's shared driver (5a25def). In the work tree, on the
+  second pass of the clean run of b961aef (the old 187-row outline), that
+  form and the third pass gave sign-off setup +0.086 ns, hold +0.022 ns,
+  and `electrical` and `clocks` passing (`--only
+  parasitics,electrical,slack,clocks`). On the 185-row top the third pass
+  after it read +0.061 ns and no slew violation after sizing 4 cells.
+- **But fill placement hung after the ECO stage** on the 185-row top, in
+  the ECO session and in the third pass's session (over 45 minutes in
+  `dbInst::create` name look-ups each time, stopped), while fill placement
+  on the second pass's database takes under a second. The cause was not
+  found, so no top of the 185-row floorplan reached its final database,
+  and the top has no sign-off at any commit after b077fee. A setup-buffer
+  step in the ECO stage (8fab2a6) took the third pass's starting setup from
+  -0.626 to +0.082 ns, hit the same hang, and was taken out again.
+- 488eb4a adds a gate after the third pass (flow/close_gate.tcl), which
+  runs a fourth pass when the routed third pass has under 0.03 ns of
+  setup, under 0.005 ns of hold or any slew or capacitance violation. It
+  has not run in a make run.
+
+No ECO script or patch outside the flow applies to any layout of this
+design.
 
 The figures below, up to the release, are of the **clean run of b077fee**,
 whose RTL has the threshold fault that b961aef mends.
@@ -139,21 +166,29 @@ top of b961aef did not pass sign-off (Status).
 ## Open items
 
 - **The top is not signed off at the current commit.** The RTL change of
-  b961aef, the spine held at 185 rows (6c4096a) and the ECO stage for
-  macro clock pins (3017970) need a clean run of `make signoff`, which
-  has not been started. The clean run of b961aef failed `electrical` and
-  `goals` at the top, and the own checks `outlines` and `antenna-strict`
-  (Status). Nothing in the flow yet answers the antenna marker at 238.8,
-  which the new layout may or may not repeat. Release 1.0 stays the last signed-off
-  release, with the threshold fault.
-- The ECO stage was tried once, in the work tree on the clean run of
-  b961aef's databases, whose outline was not the frozen one. Its move cost
-  0.08 ns of hold on scan paths, which the third closure pass repaired
-  with 27 delay gates. Sign-off's `electrical`, `clocks` and hold then
-  passed on that layout, and setup missed by 0.047 ns on two endpoints
-  (`u_engine1` flatten buffer into parent bank 1's `A_DIN`), which the
-  third pass had estimated at +0.054 ns before its route. The other
-  sign-off checks were not run on it.
+  b961aef needs a top run to a final database on the frozen 185-row
+  floorplan. The runs of 488eb4a to d7030b4 stopped in fill placement after
+  the ECO stage (Status); the cause is not found. What was tried: all plain
+  fill out and placed again after the edits, fill kept but near the new
+  buffers, no fill in the ECO session (the third pass then hung in its
+  own), and buffers on the flat net in place of the hierarchical one.
+  Work-tree sessions that repeat parts of the ECO session (insertion with
+  the incremental global route, parasitics and constraints read, detailed
+  route, `global_connect`, `check_antennas`) on the second pass's database
+  did not hang. Release 1.0 stays the last signed-off release, with the
+  threshold fault.
+- The top's closure passes lose setup in their own routes: the second pass
+  of 488eb4a estimated +0.054 ns before its route, and the ECO stage read
+  -0.626 ns on its result (8% more wire capacitance), on paths in
+  `u_engine0`, `u_engine1` and `u_seam` whose slowest stage is a weak cell
+  with no stronger size (`o21ai_1`, `nand4_1`, `nor4_2`), which sizing
+  cannot mend. The setup-buffer step that answered it is out of the flow
+  (Status). The first pass of 488eb4a stopped at -0.430 ns after its 20
+  sizing rounds.
+- The own check `antenna-strict` failed in the clean run of b961aef on one
+  net of three gates beside the low record SRAM (Ant.b on Metal3 at 238.8,
+  accepted up to 220); nothing in the flow answers it, and no later layout
+  reached the check.
 - **Hold margin rests on delay gates, not on the clock balance.** Flat
   hold passes in the clean run of b077fee (+0.080 ns slow, +0.015 ns
   fast) because the top's closure passes now give paths out of a
