@@ -271,7 +271,7 @@ Yosys with the slang front end, OpenROAD and OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at 2fadc28 in 859 s): model check, self-tests of the own checks' readers (`check-selftests`), unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
+| `make ci` | the test command (`.ci/run` on a fresh clone with an empty HOME passed at d7030b4 in 839 s): model check, self-tests of the own checks' readers (`check-selftests`), unit benches, sign-off function checks of both levels (lock, design, bench, coverage, mutants), early constraint checks of both levels, and the partition flow through global placement with the floorplan check |
 | `make test` | model check, both testbenches and the unit benches, with the patch and tile intervals at UF_QUEUE_DEPTH 4, 8 and 16 |
 | `make signoff` | every level from an empty `build/` to GDS, the whole sign-off of both levels and the own checks, the partition's sign-off and own checks beside the top's flow (`make -j 4` inside); wall times of every stage in `build/stage_times.txt` |
 | `make tile-close`, `make top-final` | the partition to GDS, views and LEF antenna figures (`build/tile_labeler/close`), the top to GDS (`build/region_extractor/final`) |
