@@ -78,14 +78,17 @@ an empty `build/`):
   and `electrical` and `clocks` passing (`--only
   parasitics,electrical,slack,clocks`). On the 185-row top the third pass
   after it read +0.061 ns and no slew violation after sizing 4 cells.
-- **But fill placement hung after the ECO stage** on the 185-row top, in
-  the ECO session and in the third pass's session (over 45 minutes in
-  `dbInst::create` name look-ups each time, stopped), while fill placement
-  on the second pass's database takes under a second. The cause was not
-  found, so no top of the 185-row floorplan reached its final database,
-  and the top has no sign-off at any commit after b077fee. A setup-buffer
-  step in the ECO stage (8fab2a6) took the third pass's starting setup from
-  -0.626 to +0.082 ns, hit the same hang, and was taken out again.
+- **Fill placement hung after the ECO stage** on the 185-row top, in the
+  ECO session and in the third pass's session (over 45 minutes in
+  `dbInst::create` name look-ups each time, stopped). A bisection of the
+  script found the cause: the stage set its locked cells back to PLACED
+  through handles of decap cells it had destroyed, which corrupted the
+  database. c5c030d restores them by name (fill on its ECO output: 1 s)
+  and keeps the ECO stage's setup buffers beside weak cells with no
+  stronger size, which took the third pass's starting setup from -0.626
+  to +0.082 ns. The run of c5c030d is the one in progress at this commit;
+  until it ends, no top of the 185-row floorplan has reached its final
+  database, and the top has no sign-off at any commit after b077fee.
 - 488eb4a adds a gate after the third pass (flow/close_gate.tcl), which
   runs a fourth pass when the routed third pass has under 0.03 ns of
   setup, under 0.005 ns of hold or any slew or capacitance violation. It
@@ -168,22 +171,16 @@ top of b961aef did not pass sign-off (Status).
 - **The top is not signed off at the current commit.** The RTL change of
   b961aef needs a top run to a final database on the frozen 185-row
   floorplan. The runs of 488eb4a to d7030b4 stopped in fill placement after
-  the ECO stage (Status); the cause is not found. What was tried: all plain
-  fill out and placed again after the edits, fill kept but near the new
-  buffers, no fill in the ECO session (the third pass then hung in its
-  own), and buffers on the flat net in place of the hierarchical one.
-  Work-tree sessions that repeat parts of the ECO session (insertion with
-  the incremental global route, parasitics and constraints read, detailed
-  route, `global_connect`, `check_antennas`) on the second pass's database
-  did not hang. Release 1.0 stays the last signed-off release, with the
-  threshold fault.
+  the ECO stage, whose cause c5c030d mends (Status); the run of c5c030d
+  had not ended at this commit. Release 1.0 stays the last signed-off
+  release, with the threshold fault.
 - The top's closure passes lose setup in their own routes: the second pass
   of 488eb4a estimated +0.054 ns before its route, and the ECO stage read
   -0.626 ns on its result (8% more wire capacitance), on paths in
   `u_engine0`, `u_engine1` and `u_seam` whose slowest stage is a weak cell
   with no stronger size (`o21ai_1`, `nand4_1`, `nor4_2`), which sizing
-  cannot mend. The setup-buffer step that answered it is out of the flow
-  (Status). The first pass of 488eb4a stopped at -0.430 ns after its 20
+  cannot mend; the ECO stage's setup buffers answer them after the second
+  pass only. The first pass of 488eb4a stopped at -0.430 ns after its 20
   sizing rounds.
 - The own check `antenna-strict` failed in the clean run of b961aef on one
   net of three gates beside the low record SRAM (Ant.b on Metal3 at 238.8,
