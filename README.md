@@ -34,10 +34,39 @@ corner, with 0.08 ns of margin on paths out of a partition). 52dc7f3 sets
 the own check `clock-tree`'s skew bounds from the specification (Clock
 trees, Skew bounds).
 
-**The top is not signed off at the current commit.** The clean run of
-b961aef (`make signoff SIGNOFF_RECORD=--record` on a fresh clone, 16:43 to
-about 21:20 UTC on 2026-12-23; runs/signoff_clean.rst, Clean run of
-b961aef) gave:
+**Both levels are signed off on the layout of c5c030d**, with the RTL of
+b961aef (threshold fault mended) on the frozen 185-row floorplan. The run
+(`make signoff SIGNOFF_RECORD=--record`, fresh clone of c5c030d, 15 cores,
+8 threads a session, 04:37 to 05:46 UTC on 2026-12-24) is not a clean run
+from an empty `build/`: it carried over, by the Makefile's content stamps,
+the partition's build and the top's synthesis from the clean run of
+b961aef, the top's floorplan and placement (made at de5e43f's content),
+tree (de5e43f), route and first two closure passes (488eb4a), and ran the
+top's ECO stage, third closure pass, gate, final stage and both sign-offs
+itself (runs/signoff_clean.rst, Runs of the 185-row top after b961aef).
+
+- **Partition: SIGNOFF PASS**, 28 passed, final DEF cece2470 (recovery
+  +0.260 ns, setup +0.458 ns slow, hold +0.038 ns fast, 19.48 mW).
+- **Top: SIGNOFF PASS**, 29 passed: setup +0.082 ns slow, hold +0.029 ns
+  fast, 109.65 mW at typical, die 7.7377e+06 um2 (2,815.68 x 2,748.06 um,
+  `goals` passes), electrical, clocks, drc (2,313 s), lvs, antenna, ir,
+  routing, levels and the rest. The ECO stage split the low record SRAM's
+  clock pin onto its own buffer and buffered 11 weak cells on setup paths;
+  the third pass then began at +0.082 ns and added 4 delay gates, and the
+  gate after it answered "no pass".
+- Own checks in this run: `outlines`, `ir-share`, `xcheck-top`,
+  `scan-tile`, `xcheck-tile`, and, run by hand in the clone on the same
+  databases, `cell-breakdown` (47,991 placed without decap and fill) and
+  `antenna-strict` (PASS: 64 markers on four nets at Ant.b ratios of
+  200.04 to 213.16, accepted up to 220). `flat-timing`, `clock-tree` and
+  `scan-top` had not ended when this commit was made.
+
+The record of the clean run of b961aef follows, whose top failed; the
+changes since then are listed after it.
+
+**Clean run of b961aef** (`make signoff SIGNOFF_RECORD=--record` on a
+fresh clone, 16:43 to about 21:20 UTC on 2026-12-23; runs/signoff_clean.rst,
+Clean run of b961aef) gave:
 
 - **Partition: SIGNOFF PASS**, 28 passed, final DEF cece2470 for the
   seventh time; `signoff run --release` in the work tree passes (30
@@ -86,9 +115,7 @@ an empty `build/`):
   database. c5c030d restores them by name (fill on its ECO output: 1 s)
   and keeps the ECO stage's setup buffers beside weak cells with no
   stronger size, which took the third pass's starting setup from -0.626
-  to +0.082 ns. The run of c5c030d is the one in progress at this commit;
-  until it ends, no top of the 185-row floorplan has reached its final
-  database, and the top has no sign-off at any commit after b077fee.
+  to +0.082 ns. The run of c5c030d then signed off both levels (above).
 - 488eb4a adds a gate after the third pass (flow/close_gate.tcl), which
   runs a fourth pass when the routed third pass has under 0.03 ns of
   setup, under 0.005 ns of hold or any slew or capacitance violation. It
@@ -168,24 +195,30 @@ top of b961aef did not pass sign-off (Status).
 
 ## Open items
 
-- **The top is not signed off at the current commit.** The RTL change of
-  b961aef needs a top run to a final database on the frozen 185-row
-  floorplan. The runs of 488eb4a to d7030b4 stopped in fill placement after
-  the ECO stage, whose cause c5c030d mends (Status); the run of c5c030d
-  had not ended at this commit. Release 1.0 stays the last signed-off
-  release, with the threshold fault.
+- **No clean run from an empty `build/` of the signed-off commit.** The
+  run of c5c030d carried over earlier stages by content stamps (Status);
+  a clean run of the top takes about five hours here and was not started.
+  `signoff run --release` of both levels on this layout had not ended when
+  this commit was made, so no release is tagged for it; release 1.0 (with
+  the threshold fault) stays the last tagged release.
+- The ECO stage's earlier bug (cell status restored through handles of
+  destroyed decap cells, which corrupted the database and hung every later
+  fill placement) cost the runs of 8fab2a6 to d7030b4. The third closure
+  pass restores its cells by name and was not affected; no other flow
+  script was read for the same fault.
 - The top's closure passes lose setup in their own routes: the second pass
   of 488eb4a estimated +0.054 ns before its route, and the ECO stage read
   -0.626 ns on its result (8% more wire capacitance), on paths in
   `u_engine0`, `u_engine1` and `u_seam` whose slowest stage is a weak cell
   with no stronger size (`o21ai_1`, `nand4_1`, `nor4_2`), which sizing
   cannot mend; the ECO stage's setup buffers answer them after the second
-  pass only. The first pass of 488eb4a stopped at -0.430 ns after its 20
+  pass only (11 buffers in the run of c5c030d, 2 to 63 um from their
+  drivers). The first pass of 488eb4a stopped at -0.430 ns after its 20
   sizing rounds.
 - The own check `antenna-strict` failed in the clean run of b961aef on one
   net of three gates beside the low record SRAM (Ant.b on Metal3 at 238.8,
-  accepted up to 220); nothing in the flow answers it, and no later layout
-  reached the check.
+  accepted up to 220). On the layout of c5c030d it passes (worst 213.16),
+  but nothing in the flow aims at it.
 - **Hold margin rests on delay gates, not on the clock balance.** Flat
   hold passes in the clean run of b077fee (+0.080 ns slow, +0.015 ns
   fast) because the top's closure passes now give paths out of a
