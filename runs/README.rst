@@ -553,6 +553,17 @@ top, without the partitions.
      - not read
      - not read
      - no final database, no sign-off; global route needed 0.05 above Metal3 and setup repair without buffering moves; fill placement hung after the ECO stage (``signoff_clean.rst``, Runs of the 185-row top after b961aef; ``region_extractor_route.rst``)
+   * - c5c030d (builds carried over up to the second top closure pass)
+     - region_extractor
+     - whole sign-off; ECO stage with the clock split and 11 setup buffers, third pass, gate ("no pass")
+     - +0.082
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 47,991 (and 11,931 decap)
+     - 1,188,500 (sign-off cell area, partitions and SRAMs out)
+     - SIGNOFF PASS, 29 passed, 109.65 mW, die 7.7377e+06 um2; partition SIGNOFF PASS, DEF cece2470; ``antenna-strict`` passes (worst 213.16) (``signoff_clean.rst``)
 
 Records
 =======

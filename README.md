@@ -16,7 +16,7 @@ four more. The pixel buffer of every tile is rebanked on two 512x64 macros, sinc
 the memory release withdrew the 1024x64 shape of the original plan
 (doc/memory_rebank.rst).
 
-![Final top of the clean run of b077fee (SIGNOFF PASS at both levels, see Status): the four partitions, the parent banks in the middle of the spine, the record halves at its east end and the top's placed cells; wires, fill and decap left out (`make pictures`, flow/picture.tcl)](runs/region_extractor_cells.png)
+![Final top of the run of c5c030d (SIGNOFF PASS at both levels, see Status): the four partitions, the parent banks in the middle of the spine, the record halves at its east end and the top's placed cells; wires, fill and decap left out (`make pictures`, flow/picture.tcl)](runs/region_extractor_cells.png)
 
 ## Status
 
