@@ -562,7 +562,7 @@ top, without the partitions.
      - 0
      - 0
      - 47,991 (and 11,931 decap)
-     - 1,188,500 (sign-off cell area, partitions and SRAMs out)
+     - 1,188,500 (sign-off cell area; equals the placed cells without decap and fill)
      - SIGNOFF PASS, 29 passed, 109.65 mW, die 7.7377e+06 um2; partition SIGNOFF PASS, DEF cece2470; ``antenna-strict`` passes (worst 213.16) (``signoff_clean.rst``)
 
 Records
