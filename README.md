@@ -58,8 +58,17 @@ itself (runs/signoff_clean.rst, Runs of the 185-row top after b961aef).
   `scan-tile`, `xcheck-tile`, and, run by hand in the clone on the same
   databases, `cell-breakdown` (47,991 placed without decap and fill) and
   `antenna-strict` (PASS: 64 markers on four nets at Ant.b ratios of
-  200.04 to 213.16, accepted up to 220). `flat-timing`, `clock-tree` and
-  `scan-top` had not ended when this commit was made.
+  200.04 to 213.16, accepted up to 220). `flat-timing` passes (flat setup
+  +0.082 ns slow, hold +0.080 ns slow and +0.029 ns fast) and `scan-top`
+  passes (11 chains, 4,449 shifts). **`clock-tree` fails**: the top's own
+  registers spread 1.103 ns at the slow corner (3.751 to 4.854 ns, from
+  `u_seam/store_entry[52]` to `u_reducer/fifo_entry[657]`) against the
+  bound of 1.0 ns (specification, Clock trees, Skew bounds); the partition
+  (0.676 ns) and flat (1.513 ns against 1.7) bounds hold. The clean run of
+  b077fee read 0.860 ns there.
+- `signoff run --release` in the work tree on this run's databases: the
+  partition gives SIGNOFF PASS, 30 passed (05:47 to 05:56 UTC); the top's
+  had not ended when this commit was made.
 
 The record of the clean run of b961aef follows, whose top failed; the
 changes since then are listed after it.
@@ -195,6 +204,10 @@ top of b961aef did not pass sign-off (Status).
 
 ## Open items
 
+- **Own check `clock-tree` fails on the layout of c5c030d**: skew over the
+  top's own registers 1.103 ns against 1.0 ns at the slow corner (Status).
+  The tree stage is as before; the routed tree on the 185-row spine
+  arrives later at the reducer (up to 4.854 ns). Nothing answers it yet.
 - **No clean run from an empty `build/` of the signed-off commit.** The
   run of c5c030d carried over earlier stages by content stamps (Status);
   a clean run of the top takes about five hours here and was not started.
