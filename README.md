@@ -180,7 +180,10 @@ Partition figures are from the clean runs of efdf2e7, fa69757, 2e4ef69,
 4acb01b, 3fad7ad, b077fee and b961aef, which built the same final DEF. Top
 figures are from the clean run of b077fee ("b077fee", SIGNOFF PASS at both
 levels, every own check passing), whose RTL has the threshold fault. The
-top of b961aef did not pass sign-off (Status).
+top of b961aef did not pass sign-off; the top of c5c030d, with the mended
+RTL, passes (setup +0.082 ns, hold +0.029 ns, 109.65 mW; Status), but its
+own check `clock-tree` fails, so this table keeps b077fee's figures until a
+run of the mended RTL passes every own check.
 
 | target (block implementation specification) | measured | from |
 |---|---|---|
