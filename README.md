@@ -66,9 +66,16 @@ itself (runs/signoff_clean.rst, Runs of the 185-row top after b961aef).
   bound of 1.0 ns (specification, Clock trees, Skew bounds); the partition
   (0.676 ns) and flat (1.513 ns against 1.7) bounds hold. The clean run of
   b077fee read 0.860 ns there.
-- `signoff run --release` in the work tree on this run's databases: the
-  partition gives SIGNOFF PASS, 30 passed (05:47 to 05:56 UTC); the top's
-  had not ended when this commit was made.
+- `signoff run --release` in the work tree on this run's databases: SIGNOFF
+  PASS for the partition (30 passed, 05:47 to 05:56 UTC) and the top (31
+  passed, 05:46 to about 06:10 UTC, drc 1,164 s).
+
+**Release 1.1** is the commit tagged `v1.1`, which records this run. Its
+design, constraints and flow files are those of c5c030d. It is signed off
+(SIGNOFF PASS at both levels, both `--release` runs pass), with two
+weaknesses written down: its build carried over stages from earlier clones
+rather than starting empty, and the own check `clock-tree` fails on the
+top's skew (Open items).
 
 The record of the clean run of b961aef follows, whose top failed; the
 changes since then are listed after it.
@@ -214,9 +221,7 @@ run of the mended RTL passes every own check.
 - **No clean run from an empty `build/` of the signed-off commit.** The
   run of c5c030d carried over earlier stages by content stamps (Status);
   a clean run of the top takes about five hours here and was not started.
-  `signoff run --release` of both levels on this layout had not ended when
-  this commit was made, so no release is tagged for it; release 1.0 (with
-  the threshold fault) stays the last tagged release.
+  Release 1.1 rests on that run.
 - The ECO stage's earlier bug (cell status restored through handles of
   destroyed decap cells, which corrupted the database and hung every later
   fill placement) cost the runs of 8fab2a6 to d7030b4. The third closure
