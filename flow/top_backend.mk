@@ -19,7 +19,7 @@ top-cts: top-place
 	  grep 'cts:' $(TOP)/4_cts.log && \
 	  flow/stamp.sh write $(TOP)/cts.stamp $(TOP_CTS_INPUTS); fi
 
-TOP_ROUTE_INPUTS = $(TOP)/cts.stamp flow/libs.tcl flow/top_route.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_ROUTE_INPUTS = $(TOP)/cts.stamp flow/libs.tcl flow/top_route.tcl flow/top_layers.tcl $(TOP_SDC) $(TOP_VIEWS)
 top-route: top-cts
 	@if flow/stamp.sh check $(TOP)/route.stamp $(TOP_ROUTE_INPUTS); then echo "top-route: unchanged"; else \
 	  $(call session,$(TOP)/5_route.log,flow/top_route.tcl) && \
@@ -79,7 +79,7 @@ top-close2: top-close
 # reducer registers on the moved net's leaves 0.081 ns short of hold at the
 # fast corner.
 TOP_ECO := $(TOP)/eco
-TOP_ECO_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/top_eco.tcl \
+TOP_ECO_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/top_eco.tcl flow/top_layers.tcl \
                  constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
 .PHONY: top-eco
 top-eco: top-close2

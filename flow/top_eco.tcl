@@ -165,6 +165,17 @@ if {[dict size $nets] == 0 && [dict size $weak] == 0} {
   exit
 }
 
+# Layers and capacity of the route stage (flow/top_layers.tcl)
+# The split macro clock net is routed again as a whole, and its clock
+# leaves with it. Without the route stage's layers, on the second pass's
+# database of 488eb4a, the global router took every layer for the split
+# net: it came back 2,455 um long in place of 1,861 um (440 fF in place of
+# 357 fF, 3,356 ohm in place of 2,468 ohm), the leaf buffer at its east
+# end clocked its reducer registers 0.25 ns later at the slow corner, and
+# the spread of the top's own registers grew from 0.856 ns to 1.103 ns,
+# over the specification's 1.0 ns (Clock trees, Skew bounds).
+source flow/top_layers.tcl
+
 # Fill stays, but for that within 40 um of each new buffer (below).
 global_route -start_incremental
 set moved {}
