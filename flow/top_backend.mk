@@ -26,10 +26,8 @@ top-route: top-cts
 	  grep 'route:' $(TOP)/5_route.log && \
 	  flow/stamp.sh write $(TOP)/route.stamp $(TOP_ROUTE_INPUTS); fi
 
-# Closure round (flow/eco_close.tcl, one pass) on the extraction of the
-# routed top and the partition's final views, in $(TOP_CLOSE). The tree
-# and route stages repair what the earlier builds left to two ECO rounds
-# and a second pass, so one pass on the route's own extraction is planned.
+# First closure pass (flow/eco_close.tcl) on the extraction of the routed
+# top and the partition's final views, in $(TOP_CLOSE)
 TOP_CLOSE := $(TOP)/close
 TOP_CLOSE_ENV = ABSTRACTS= CLOSE_VIEWS=$(TILE_CLOSE)/views
 TOP_CLOSE_INPUTS = $(TOP)/route.stamp $(TILE_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
@@ -44,18 +42,11 @@ top-close: top-route tile-close
 	  grep -h '^close:' $(TOP_CLOSE)/5_close1.log | grep -v '^close: sizing u_\|^close: electrical, ' && \
 	  flow/stamp.sh write $(TOP_CLOSE)/close.stamp $(TOP_CLOSE_INPUTS); fi
 
-# Second pass of the closure round, on the extraction of the first, in
-# $(TOP_CLOSE2). The first pass judges its changes before they are placed
-# and routed: on the top of 2e4ef69 it put in 1,066 changed cells (mostly
-# hold delay gates) and freed 3,355 neighbours, and sign-off's slack and
-# electrical checks then failed on what legalization and routing moved
-# (setup -0.046 ns on 2 endpoints, hold -0.074 ns on 55, 8 pins over a
-# slew or capacitance limit). The second pass repairs those on the routed
-# result, as the partition's second pass does. In a work-tree trial on that
-# top the second pass left hold at -0.011 ns on 8 endpoints and 3 crossbar
-# pins over the slew limit, and setup passed (runs/region_extractor_close.rst).
-# It has its own stamp, so the first pass is kept when only this stage
-# changes.
+# Second closure pass, on the extraction of the first, in $(TOP_CLOSE2)
+# The first pass judges its changes before they are placed and routed; the
+# second repairs what legalization and routing of those changes moved, on
+# the routed result. It has its own stamp, so the first pass is kept when
+# only this stage changes.
 TOP_CLOSE2 := $(TOP)/close2
 TOP_CLOSE2_INPUTS = $(TOP_CLOSE)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
                     flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
@@ -69,15 +60,14 @@ top-close2: top-close
 	  grep -h '^close:' $(TOP_CLOSE2)/5_close2.log | grep -v '^close: sizing u_\|^close: electrical, \|^close: legalization shifted' && \
 	  flow/stamp.sh write $(TOP_CLOSE2)/close.stamp $(TOP_CLOSE2_INPUTS); fi
 
-# ECO of macro clock pins over their slew limit, on the extraction of the
-# second pass, in $(TOP_ECO) (flow/top_eco.tcl). The closure passes repair
-# signal nets alone; the stage moves the driver of such a clock net to the
-# middle of its macro pins and routes its two nets again, and passes the
-# database on unchanged when no macro clock pin is over its limit. It runs
-# ahead of the third pass, which repairs the hold that the move costs: on
-# the top of b961aef, after the third pass, the move left scan paths into
-# reducer registers on the moved net's leaves 0.081 ns short of hold at the
-# fast corner.
+# ECO stage on the extraction of the second pass, in $(TOP_ECO)
+# (flow/top_eco.tcl): each macro clock pin over its slew limit gets a buffer
+# of its own at the middle of its net's macro pins, and each weak cell with
+# no stronger size that is the slowest stage of a setup path within
+# 0.05 ns gets a buffer beside it. The changed nets are routed again with
+# the route stage's layers (flow/top_layers.tcl). The database passes on
+# unchanged when there is nothing to do. The third pass repairs the hold
+# that the stage costs.
 TOP_ECO := $(TOP)/eco
 TOP_ECO_INPUTS = $(TOP_CLOSE2)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/top_eco.tcl flow/top_layers.tcl \
                  constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
@@ -91,12 +81,7 @@ top-eco: top-close2
 	  grep -h '^eco:' $(TOP_ECO)/5_eco.log && \
 	  flow/stamp.sh write $(TOP_ECO)/eco.stamp $(TOP_ECO_INPUTS); fi
 
-# Third pass of the closure round, on the extraction of the ECO stage, in
-# $(TOP_CLOSE3). In the work-tree trial of the 2e4ef69 top it repaired what
-# the second pass left (8 hold endpoints at -0.011 ns, 3 slew pins) with 215
-# changed cells, and sign-off's slack, electrical, antenna, corners and
-# clocks checks then passed (setup +0.057 ns slow, hold +0.014 ns fast;
-# runs/region_extractor_close.rst). Neither pass ran in a clean run yet.
+# Third closure pass, on the extraction of the ECO stage, in $(TOP_CLOSE3)
 TOP_CLOSE3 := $(TOP)/close3
 TOP_CLOSE3_INPUTS = $(TOP_ECO)/eco.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl \
                     flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
@@ -115,9 +100,8 @@ top-close3: top-eco
 # under 0.03 ns of setup at the slow corner, under 0.005 ns of hold at any
 # corner, or any slew or capacitance violation, and a fourth pass of
 # flow/eco_close.tcl runs on it. Otherwise the database passes unchanged.
-# A pass estimates its setup before it routes its changes, and in the
-# work-tree trial of the ECO stage on the clean run of b961aef the third
-# pass's +0.054 ns became -0.047 ns at sign-off.
+# A pass estimates its setup before it routes its changes, so its own
+# route can cost setup that only the next extraction shows.
 TOP_CLOSE4 := $(TOP)/close4
 TOP_CLOSE4_INPUTS = $(TOP_CLOSE3)/close.stamp flow/libs.tcl flow/close_views.tcl flow/extract.tcl flow/close_gate.tcl \
                     flow/eco_close.tcl $(TOP_SDC) constraints/region_extractor.func.sdc $(TILE_CLOSE_VIEWS)
